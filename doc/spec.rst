@@ -1,0 +1,415 @@
+Kirkland-SCE specification
+==========================
+
+Kirkland-SCE is the minimizer seed-and-chain engine that sits beside one LPDDR5X channel of a long-read
+mapping accelerator. It receives reads as 2-bit bases on a 64-bit AXI4-Stream, selects window
+minimizers, looks them up in a reference index held in channel memory, chains the anchors that the
+lookups return and sends chain records out on a second 64-bit AXI4-Stream. It is built in ASAP7 for
+one core clock of 900 MHz (``clk``, 1.111 ns) and has two levels: a shared top (``sce_top``) and one
+hardened partition (``sce_part``) that is placed four times (``u_part0`` to ``u_part3``).
+
+This document is the specification of function, formats, units, memories, floorplan, clocking, power,
+test and resets. Ports and registers, and the outcome wherever requests meet on one resource, are in
+:doc:`interface`. The Python model in ``model/`` computes exactly what is written here, and the
+testbenches compare the RTL with it.
+
+Data flow
+---------
+
+One read passes through the engine as follows.
+
+#. The read intake accepts a header beat and the base beats of a read on ``s_read_`` and writes the
+   bases into the staging ring, 128 bases to a 256-bit word. The ring is 512 words (65,536 bases) in
+   two ``fakeram7_256x256`` macros and holds several reads. A read longer than 16,384 bases is not
+   staged. Its beats are accepted and dropped, and one end-of-read record with cause *too long* is sent.
+   The per-read configuration registers are latched with the header when the header is accepted.
+#. The dispatcher hands the oldest staged read to the next partition in round-robin order whose
+   ``seq_`` channel is idle, and streams it as two header beats and the base beats. Up to four reads
+   stream out of the ring at once.
+#. The partition computes the canonical k-mer hash at every position, four positions a cycle, and
+   selects window minimizers. Every minimizer becomes one lookup on ``lkq_``, tagged with one of the
+   partition's 16 lookup tags.
+#. The top arbitrates the four partitions' lookups onto the two banks of the bucket-head cache. A hit
+   on an empty bucket ends the lookup at once. Every other lookup fetches the bucket record, and the
+   rest of the position list where the bucket has more than 6 positions, over ``m_idx_``. The top
+   forwards each R beat to the partition that asked, and ends every lookup with exactly one final beat
+   that carries its status.
+#. The partition writes every returned position as a 64-bit anchor into the free half of its anchor
+   store, in arrival order, so that it never stalls the shared R channel. The run former sorts each
+   group of 32 landed anchors and writes the group back as a sorted run.
+#. When all lookups of a read have ended, its half is closed. The run merge reads the sorted runs in
+   key order and feeds the chaining unit, one anchor every 32/``LANES`` cycles.
+#. The chaining unit scores each anchor against the 32 anchors before it and writes its predecessor
+   link and its anchor-store address into the score store.
+#. Backtracking scans the score store from the last anchor to the first while the next read chains,
+   and emits chain records on ``chn_``, then one end-of-read record. The top merges the four
+   partitions' records onto ``m_chain_``, one whole record at a time.
+
+Every read ends with exactly one end-of-read record, including an empty read, a read without hits and
+a read that ends in error. The error cases are a read too long to stage, a read whose anchors
+exceed 1,024 (*overflow*), and a read with a lookup that ended in error (an RRESP error on the index
+port). A read in error gives no chain records.
+
+Data formats
+------------
+
+Bases and reads
+~~~~~~~~~~~~~~~
+
+A base is 2 bits: A = 0, C = 1, G = 2, T = 3. The complement of base *b* is 3 - *b*. A read has a
+32-bit identifier and a length *L* of 0 to 16,777,215 bases. Base *j* of a read is at position *j*,
+counted from 0.
+
+K-mers and hash
+~~~~~~~~~~~~~~~
+
+The k-mer that ends at position *q* (for *q* >= k - 1) is the bases *q* - k + 1 to *q*. Its forward
+code *x_f* has the first base in the most significant bits, 2k bits in all. Its reverse code *x_r* is
+the code of the reverse complement. Where *x_f* < *x_r* the canonical code is *x_f* with strand 0,
+where *x_r* < *x_f* it is *x_r* with strand 1, and a k-mer with *x_f* = *x_r* is skipped.
+
+The 32-bit hash of a canonical code *x* is computed modulo 2^32 as::
+
+    h = ~x + (x << 15)
+    h = h ^ (h >> 12)
+    h = h + (h << 2)
+    h = h ^ (h >> 4)
+    h = h + (h << 3) + (h << 11)
+    h = h ^ (h >> 16)
+
+Minimizers
+~~~~~~~~~~
+
+A window is w consecutive k-mer positions. Window *e* covers the k-mers that end at positions
+*e* - w + 1 to *e*, for every *e* from k + w - 2 to *L* - 1. Its minimizer is the k-mer of smallest
+hash among those not skipped, and of two with equal hash the one that ends later. A window whose
+k-mers are all skipped has none. Each distinct minimizer position is looked up once, in order of
+position, with its hash, its strand *s_m* and its position *q*. A read shorter than k + w - 1 bases
+has no minimizers.
+
+Index layout in channel memory
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bucket of a hash *h* is *b* = *h* mod 2^B, where B is the ``BUCKET_BITS`` register (12 to 24).
+Bucket *b* has a 32-byte record at byte address ``TABLE_BASE`` x 32 + *b* x 32. The record is read
+as two 128-bit beats, beat 0 holding bytes 0 to 15.
+
+==========  =========  =========================================================
+beat        bits       field
+==========  =========  =========================================================
+0           7:0        *n*, number of positions in the bucket (0 to 38)
+0           31:8       reserved, 0
+0           63:32      *rest*, address of the rest of the list in 32-byte units
+0           95:64      position 0
+0           127:96     position 1
+1           127:0      positions 2 to 5, position 2 in bits 31:0
+==========  =========  =========================================================
+
+A position is 32 bits: bit 31 is the strand *s_x* of the indexed k-mer and bits 30:0 its reference
+position *r*. Positions beyond the first six are stored in blocks of eight (32 bytes) from byte
+address *rest* x 32, in order. A record with *n* > 38 is read as *n* = 38.
+
+Anchors
+~~~~~~~
+
+A position returned for a lookup becomes an anchor with strand *s* = *s_m* XOR *s_x*, reference
+position *r* and query position *q*. It is stored as a 64-bit word with *q* in bits 13:0, *r* in bits
+44:14 and *s* in bit 45. The sort key is the 46-bit value (*s*, *r*, *q*), so the order never depends
+on the order in which lookups return. For chaining, the query coordinate is *y* = *q* on strand 0 and
+*y* = *L* + k - 2 - *q* on strand 1 (the end of the k-mer on the reverse complement).
+
+Chaining
+--------
+
+The scoring function is the chaining score of Minimap2 (H. Li, *Minimap2: pairwise alignment for
+nucleotide sequences*, Bioinformatics 2018, Section 2.1.1) with its skip heuristic as in the loop of
+the RISC-V custom-instruction paper on Minimap2 chaining (Section III-C, Fig. 3), in integer
+arithmetic.
+
+Anchors of one read are numbered 0 to *n* - 1 in key order. For anchor *i* and an earlier anchor
+*j* with *i* - 32 <= *j* < *i*, let *dr* = *r_i* - *r_j*, *dq* = *y_i* - *y_j* and
+*dd* = abs(*dr* - *dq*). Anchor *j* is a candidate of *i* when *s_j* = *s_i*, 0 < *dr* <= ``MAX_DIST``,
+0 < *dq* <= ``MAX_DIST`` and *dd* <= ``BAND``. Its gain is::
+
+    gain(j, i) = min(dq, dr, k) - pen(dd)
+    pen(0)     = 0
+    pen(dd)    = (dd * GAP_SCALE + 16 * lg8(dd)) >> 8          for dd > 0
+    lg8(dd)    = 8 * e + m
+
+where *e* is the index of the most significant set bit of *dd* and *m* is the three bits of *dd*
+below it (with zeros shifted in where *e* < 3). ``GAP_SCALE`` is 0.01 times the average seed span in
+units of 1/256, so its default of 38 is round(0.01 x 15 x 256). The term 16 x lg8 is half of log2(*dd*)
+in the same units. Both the linear and the log term are summed before the one truncating shift, as in
+the reference's conversion of the float sum to an integer.
+
+The score *f_i* and predecessor *p_i* are found by scanning the candidates newest first::
+
+    best = k ; p = none ; skips = 0 ; marked = {}
+    for j = i-1 down to max(0, i-32):
+        if j is not a candidate of i: continue
+        c = f[j] + gain(j, i)
+        if c > best:
+            best = c ; p = j ; if skips > 0: skips = skips - 1
+        else if j in marked:
+            skips = skips + 1
+            if skips > MAX_SKIP: break
+        if p[j] is not none: add p[j] to marked
+    f[i] = best ; p[i] = p
+
+Ties therefore go to the newest predecessor. ``marked`` holds, for this anchor alone, the
+predecessors of the candidates already scanned, which is the reference's array ``t``. Since k is at
+most 16, scores lie between k and 16,384, and a gain lies between -1,022 and 16.
+
+Backtracking
+------------
+
+The score store keeps, for anchor *i*, a 16-bit entry: bit 15 set when *p_i* exists, bits 14:10 the
+offset *i* - *p_i* - 1, and bits 9:0 the anchor's slot in the anchor store. Scores are not stored.
+Backtracking recomputes each link's gain from the two anchors, which gives the same integers.
+
+Backtracking visits the anchors from *n* - 1 down to 0. It keeps a set of open chains, each with its
+end anchor, its current head *h*, its score and its anchor count, and each open chain has claimed the
+predecessor of its head. At anchor *i*:
+
+* If an open chain has claimed *i*, *i* becomes its head: the count grows by one and the score by
+  gain(*i*, *h*).
+* Otherwise a new chain opens with *i* as end and head, count 1 and score k.
+* Then, if *p_i* exists and no open chain has claimed it yet, the chain claims *p_i*. Otherwise the
+  chain closes, and it is sent as a chain record when its score is at least ``MIN_SCORE``.
+
+At most one chain closes at each anchor, so records leave in the order of closing. A chain's score
+equals f(end) - f(head) + k, which is f(end) for a chain that reaches an anchor without predecessor.
+It is kept as a signed 16-bit value and compared with ``MIN_SCORE`` as signed.
+The number of chain records is written into the end-of-read record.
+
+Records
+-------
+
+A record on ``chn_`` and ``m_chain_`` is one to three 64-bit beats, the last with the last flag set.
+
+==========  ========  =========================================================
+record      beat      fields
+==========  ========  =========================================================
+chain       0         31:0 read identifier, 47:32 score (signed), 58:48 anchor
+                      count, 59 strand, 63:62 type 1
+chain       1         30:0 reference position of the head, 62:32 of the end
+chain       2         13:0 query position *q* of the head, 29:16 of the end
+end of read 0         31:0 read identifier, 47:32 number of chain records,
+                      49:48 cause, 63:62 type 2
+==========  ========  =========================================================
+
+The cause is 0 for a read that ended normally, 1 for overflow, 2 for a lookup error and 3 for a read
+too long to stage. A lookup error takes precedence over overflow. Reserved bits are 0.
+
+Units and pipeline
+------------------
+
+Top
+~~~
+
+================  ===========================================================================
+unit              job
+================  ===========================================================================
+read intake       AXI4-Stream slave, header parse, 256-bit word assembly, staging writes
+dispatcher        staged-read table, round-robin partition choice, base streaming on ``seq_``
+lookup arbiter    four lookup queues onto two cache banks, round robin per bank
+bucket cache      4,096 entries in two banks, tag compare, fills, the clearing sweep
+miss and fetch    outstanding-read table of 64 entries indexed by ARID, rest-of-list requests
+index master      AR issue, R routing by ARID, dropping of beats with no open ID
+result queues     one per partition, merging the R path and the hit path onto ``lkr_``
+chain merge       record-at-a-time round robin of four partitions and the intake onto ``m_chain_``
+registers         APB slave in ``pclk``, handshakes to ``clk``, counters
+================  ===========================================================================
+
+The ARID is the partition number (bits 5:4) and the lookup tag (bits 3:0), so the 64-entry table
+needs no allocation and at most one access is open per ID. The record is one burst of two beats
+(ARLEN 1). Where *n* > 6, the rest is a second burst of 2 x ceil((*n* - 6) / 8) beats on the same
+ID, issued after the record's last beat. Rest requests take priority over new record requests.
+
+The lookup latency is counted from the partition's ``lkq_`` output flop (edge 0). The top captures
+the request in its input queue for that partition (edge 1), arbitrates it and registers the bank
+address into the SRAM (edge 2), and captures the read data in the read-data register (edge 3). That
+is 3 of the 5 cycles allowed. The four input queues sit on the spine within 40 um of the partitions'
+pins.
+
+Partition
+~~~~~~~~~
+
+=====================  ======================================================================
+unit                   job
+=====================  ======================================================================
+base intake            ``seq_`` receive queue, header capture, base unpacking
+k-mer hash             four canonical k-mers and hashes a cycle, pipelined
+minimizer queue        window minimum over w positions, four windows a cycle, deduplication
+lookup interface       16 tags with (*s_m*, *q*), ``lkq_`` credits, read completion count
+anchor builder         anchors from ``lkr_`` beats, up to four a cycle, word packing
+run former             32-anchor insertion sorter, sorted runs written back in place
+anchor store control   two halves, fill, run forming and drain arbitration, overflow
+run merge              32-way merge of the runs of a closed half, one anchor a slot
+predecessor window     32 anchors with their scores and links, in flops
+score lanes            ``LANES`` gain units, 32/``LANES`` cycles an anchor
+select                 newest add and compare, skip prefix, f and p registered in the slot
+score store            two halves of 1,024 entries across four banks
+backtrack              reverse scan, open chains by claimed slot, gain recomputation
+record output          chain and end-of-read records, ``chn_`` credits
+=====================  ======================================================================
+
+The slot of an anchor is 32/``LANES`` cycles (4 at 8 lanes). During the slot of anchor *i* - 1 the
+lanes compute the gains and the candidates f(*j*) + gain(*j*, *i*) of the 31 older anchors and the
+gain of anchor *i* - 1. In the first cycle of anchor *i*'s slot, f(*i* - 1) is added to its gain and
+compared with k. The comparisons of the older candidates with that result, the skip counter (a
+parallel prefix of saturating steps) and the selection follow in the next cycles, and f(*i*) and
+p(*i*) are registered before the slot ends. ``LANES`` may be 4 or 8. At 16 lanes the slot is two
+cycles, which does not hold the select, so 16 is not supported.
+
+Memories
+--------
+
+=====  ===================  =================  =====  ===========================================
+level  function             macro              count  use
+=====  ===================  =================  =====  ===========================================
+top    read staging         fakeram7_256x256   2      one ring of 512 words, even words in bank 0
+top    bucket-head cache    fakeram7_2048x39   2      bank = bucket bit 0, row = bucket bits 11:1
+part   anchor store         fakeram_256x128    4      half *h* in macros 2h and 2h+1, 2 anchors a word
+part   score store          fakeram7_256x32    4      16-bit entries, two to a word, halves by row
+=====  ===================  =================  =====  ===========================================
+
+Every macro sits behind a wrapper (``sce_sram_*``) whose simulation model writes the word (the kit's
+model ORs it in) and reads the old word on a write. Read data is valid in the cycle after a read and is
+never used after a cycle without a read.
+
+* Cache entry (39 bits): bit 38 valid, bits 37:26 the tag (bucket bits 23:12), bits 25:18 the count
+  *n*, bits 17:0 zero.
+* Anchor store: slot *s* of half *h* is in macro 2h + bit 1 of *s*, row *s* >> 2, bits 63:0 for an
+  even slot and 127:64 for an odd one.
+* Score store: the entry of anchor *i* of half *h* is in macro (*i* >> 1) mod 4, row
+  128h + (*i* >> 3), bits 15:0 for an even *i* and 31:16 for an odd one. Chaining writes a word when
+  its odd entry is known, or at the end of the read.
+
+A half of the anchor store is held from the first anchor of a read until its backtracking ends,
+because backtracking reads the positions through the slots. Collection of the next read can start
+only then. Backtracking visits one anchor a cycle, so it holds the half for at most about 1,100 cycles
+after chaining, while chaining of the read between them takes 4 cycles an anchor.
+
+Throughput
+----------
+
+The engine's target is one anchor scored a cycle at 8 lanes (``LANES``/8 in general), 900 anchors
+per 1,000 cycles at sign-off. Each partition scores one anchor a slot. A partition keeps chaining
+busy when the next read's anchors are collected before the current read's chaining ends. The index
+port carries one beat a cycle, and a record costs two beats, so it delivers 1.5 anchors a cycle at 3
+anchors an access, which leaves collection of a 1,024-anchor read about 2,700 cycles at a quarter of
+the port. Together with the 1,100 cycles that backtracking holds the previous half, that is within
+the 4,096 cycles of chaining. At 2 anchors an access the port carries one anchor a cycle and
+collection becomes the bound.
+
+The top workload uses reads of 1,700 to 2,100 bases with k = 15 and w = 10, three hits a minimizer
+(three anchors an access) and reads of 900 to 1,024 anchors.
+
+Floorplan
+---------
+
+The outline and the partition size follow from the first synthesis, as derived in the integration
+notes. The plan is a rectangle of about 1.5:1 with the four partitions in a 2 x 2 array (west column
+mirrored about the y axis, east column R0), a spine between the columns and a band along the north
+edge.
+
+* The partition's pins all lie on its east edge (R0), which faces the spine in all four placements,
+  within the upper 36 um of that edge. The clock pin sits at mid-height of that band.
+* The spine holds the two staging macros side by side at its south end next to the stream pins, and
+  the two cache banks side by side above them, with the lookup, dispatch and chain merge logic beside
+  the banks. The ``s_read_`` and ``m_chain_`` pins are on the south edge within the spine.
+* The north band holds the index port at the northeast corner, the clock root beside the ``clk`` pin,
+  and the APB pins on the west edge with the register block.
+* In a partition the eight macros stand in back-to-back pairs (one R0, one MY) toward its west edge,
+  with logic strips of about 18 um between the pairs and at the west edge, so that every macro's pins
+  (left edge, M4) face cells. Each macro has a keep-out halo.
+* A partition routes M1 to M5 and has nothing above M5. The top routes M1 to M7 and crosses the
+  partitions on M6 and M7. M8 and M9 carry power.
+
+Utilization at each level is standard-cell area plus macro area over the core area less the
+footprints of the partitions placed in it. The targets are 53% in the partition and 52% at the top.
+
+Clocking
+--------
+
+``clk`` enters at the northeast corner. The top's trunk runs west along the north band to the spine
+and down the spine to the level of the channel between the partition rows, where an H of equal
+branches reaches the four partitions' clock pins. The top's own sinks are balanced into the window
+from 40 ps below the partitions' mean insertion delay up to that mean.
+
+===============================================  ==========
+budget at the slow corner with derates           limit
+===============================================  ==========
+``clk`` pin to partition clock pins              300 ps
+partition clock pin to its sinks                 250 ps
+insertion delay to any flop or macro             595 ps
+skew across both levels                          100 ps
+skew inside a partition                          40 ps
+skew between the partitions' clock pins          20 ps
+top sinks against the partitions' mean           40 ps
+===============================================  ==========
+
+``pclk`` enters on the west edge and clocks only the register block. Clock gates are integrated
+clock-gating cells behind the ``sce_clock_gate`` wrapper, with the test enable driven by
+``test_mode``.
+
+Power
+-----
+
+A partition has M1 and M2 rails and M5 straps, and its supply pins are the M5 straps. The top joins
+them from M6, and has its own M1 and M2 rails, M5 to M7 straps and an M8/M9 mesh. Supply comes from
+bumps on M9 at a pitch of 50 um per rail in x and y, VDD and VSS offset by 25 um. The 3% static IR
+drop is shared as 2.25% at the top and 0.75% in a partition, since the drops add. Macro power for the
+IR analysis uses the estimates 4 mW per 256x128, 1.5 mW per 256x32, 7 mW per 256x256 and 6 mW per
+2048x39, so IR figures are estimates.
+
+Test
+----
+
+Every flop is a scan flop (``SDFHx*``), swapped in and stitched by location after synthesis. A chain
+stays in one clock domain and never ends on the first stage of a synchronizer. The partition has 4
+chains. The top has 4 chains in ``clk`` and 1 in ``pclk``, and brings every chain to its own
+``scan_in``/``scan_out`` pair: bits 4p to 4p + 3 are partition *p*, bits 16 to 19 the top's ``clk``
+chains and bit 20 the ``pclk`` chain. In ``func``, ``scan_en`` and ``test_mode`` are 0 by case
+analysis. In ``shift`` both are 1, and ``clk`` and ``pclk`` are 5 ns.
+
+The kit's scan flops have no asynchronous reset, so every flop has a synchronous reset or none. Each
+domain has a reset synchronizer (``sce_reset_sync``), which passes the reset pin through directly when
+``test_mode`` is 1.
+
+Resets
+------
+
+``rst_n`` resets the core domain and is the ARESETn of ``s_read_``, ``m_chain_`` and ``m_idx_``.
+``presetn`` resets the APB domain. Both are active low, and ``rst_n`` must be low for at least three
+``pclk`` periods.
+
+* While the core domain is in reset, ``s_read_tready``, ``m_chain_tvalid``, ``m_idx_arvalid`` and
+  ``m_idx_rready`` are 0. Every staged read, open lookup and record in flight is discarded, and the
+  partitions are reset with the top.
+* After the core reset, the cache is cleared by a sweep of 2,048 cycles (both banks at once), and
+  ``s_read_tready`` stays 0 until the sweep ends. An R beat whose ID has no open access is accepted
+  and dropped, so the channel never stalls.
+* Configuration registers keep their values through a core reset, since they live in ``pclk``.
+  An APB access to a core-domain register while the core is in reset completes at once with PSLVERR
+  and changes nothing.
+* A reset of the APB domain alone returns the registers to their defaults and ends any handshake.
+  The core keeps the values it last received until the next completed write.
+
+Configuration crosses from ``pclk`` to ``clk`` by a four-phase request and acknowledge with
+two-flop synchronizers. The core accepts a request only after it has seen the request low since its
+own reset ended. A write to a per-read register applies to every read whose header is accepted after
+the write completes. ``TABLE_BASE`` and ``BUCKET_BITS`` may be written only while the engine is idle.
+Otherwise the write completes with PSLVERR and changes nothing. A completed write to either starts a
+cache sweep.
+
+Verification
+------------
+
+The Python model in ``model/`` generates the stimulus and the expected records of every testbench
+case into ``tests/cases/``. The partition testbench drives ``seq_`` and answers ``lkq_`` from an index
+model. The top testbench drives all four port groups, with a memory model that charges two beats an
+access, answers after 80 to 120 cycles and returns different IDs out of order. Record order between
+partitions is free, so the top testbench compares the records of each read in order and the set of
+reads.
