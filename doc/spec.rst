@@ -174,10 +174,15 @@ predecessor of its head. At anchor *i*:
 * If an open chain has claimed *i*, *i* becomes its head: the count grows by one and the score by
   gain(*i*, *h*).
 * Otherwise a new chain opens with *i* as end and head, count 1 and score k.
-* Then, if *p_i* exists and no open chain has claimed it yet, the chain claims *p_i*. Otherwise the
-  chain closes, and it is sent as a chain record when its score is at least ``MIN_SCORE``.
+* Then, if *p_i* exists and no open chain has claimed it, the chain claims *p_i*. If another chain
+  has claimed *p_i* with a lower score, this chain takes the claim over and the other chain closes.
+  Otherwise (no predecessor, or a claimant with an equal or higher score) this chain closes.
+* A chain that closes is sent as a chain record when its score is at least ``MIN_SCORE``.
 
-At most one chain closes at each anchor, so records leave in the order of closing. A chain's score
+The takeover keeps a shared stretch of anchors with the chain of higher score, in the way that
+Minimap2 backtracks from the best chain ends first. Without it, a stray anchor of high reference
+position that links onto a long chain would be visited first and cut the chain in two. At most one
+chain closes at each anchor, so records leave in the order of closing. A chain's score
 equals f(end) - f(head) + k, which is f(end) for a chain that reaches an anchor without predecessor.
 It is kept as a signed 16-bit value and compared with ``MIN_SCORE`` as signed.
 The number of chain records is written into the end-of-read record.

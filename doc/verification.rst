@@ -1,0 +1,237 @@
+Kirkland-SCE verification
+=========================
+
+We check the RTL against a Python model of the engine. The model computes everything the
+Kirkland-SCE specification defines, from the 2-bit bases to the last bit of each record, and a
+generator uses it to write the stimulus and the expected output of every testbench case as hex files
+that ``$readmemh`` loads. The testbenches compare record for record and add the timing stimulus that
+files cannot carry (answer order, latency, back-pressure and reset).
+
+Model
+-----
+
+The model is plain Python 3 with no packages beyond the standard library. ``model/sce_model.py``
+holds the functions, ``model/gen_cases.py`` writes the cases, and the pytest files pin the model to
+hand-worked values and check every case folder against it.
+
+======================  ===================================================================
+function                computes
+======================  ===================================================================
+``canonical``           forward and reverse k-mer codes, strand, skip of symmetric k-mers
+``hash32``              the six hash steps modulo 2^32
+``minimizers``          window minimizers with ties to the later k-mer, each position once
+``memory_lookup``       bucket record, rest blocks, the cap of 38, errors per block
+``anchor``, ``gain``    anchor strand and query coordinate *y*, candidate test and gain
+``chain``               the newest-first scan with the skip heuristic, giving f and p
+``backtrack``           open chains, claims and chain scores
+``map_read``            one read through lookups, overflow and error causes and records
+``top_read``            the same from register values, with the *too long* cause and clamping
+``score_entry``         the 16-bit score-store entry, with ``store_slots`` for slot numbers
+======================  ===================================================================
+
+The model tests cover the hash (cross-checked against a 32-bit C build), canonical codes, window
+ties, lg8 and pen, gains on both strands, the six-anchor diagonal whose ties must go to the newest
+predecessor, a skip break that changes f and p, the 32-anchor window, claims in backtracking, record
+layouts, reads without minimizers, overflow at the 1,025th anchor and the precedence of a lookup
+error. Each test was seen to fail against a model with the matching rule broken.
+
+Running
+-------
+
+Both steps take a few seconds on one thread.
+
+.. code-block:: sh
+
+   python3 model/gen_cases.py          # writes tests/cases/, or the folder given as argument
+   python3 -m pytest -q model          # model tests and the check of every case folder
+
+The generator seeds each case from its own name (for example ``top/workload``), so the files are
+the same on every run. It prints one line per case with the reads, the anchors scored and the
+records, and the workload statistics below. ``SCE_CASES`` points the case check at another folder.
+
+Test plan
+---------
+
+Partition cases
+~~~~~~~~~~~~~~~
+
+The partition testbench drives ``seq_`` from ``seq.hex`` and answers ``lkq_`` from the index in
+``buckets.hex`` and ``positions.hex`` with random latency, up to four positions a beat. The output
+order of a partition is fully defined, so ``chn_`` must match ``expect.hex`` beat for beat.
+
+================  ================================================================================
+case              covers
+================  ================================================================================
+basic             Eight reads of 33 to 1,100 bases on both strands, with k from 4 to 16, w from 3
+                  to 16, narrow and wide bands, ``GAP_SCALE`` 0 and 90, ``MAX_SKIP`` 0 and 63, a
+                  read split into three diagonals, and a read full of ``AT`` repeats where
+                  symmetric k-mers are skipped. The bits past the last base are random.
+diagonal_tie      Six anchors 5 bases apart on one diagonal (k = 15, w = 1), once on each strand.
+                  Each must give one chain of 6 with score 40, which needs ties to go to the
+                  newest predecessor.
+skip_break        Ten anchors with ``MAX_SKIP`` 2, where the third marked candidate ends the scan
+                  of the last anchor before an older and better one (f = 51 through the newer
+                  chain, 62 without the break). The same read follows with ``MAX_SKIP`` 63.
+overflow          Reads of exactly 1,024 anchors (chained) and 1,025 anchors (*overflow*), then an
+                  ordinary read.
+empty             Reads of length 0, 1 and 23 bases (one short of k + w - 1), of 24 bases with a
+                  single minimizer and anchor, of ``AT`` repeats with k = 4 (every k-mer
+                  skipped), and of 300 bases whose lookups all miss.
+errors            A read with one bucket in error, a read of 1,100 anchors whose first bucket is
+                  in error (the error takes precedence over overflow), and ordinary reads after
+                  each.
+order             One reference position hit from query positions 1,200 and 1,203, and a later
+                  anchor whose two candidates tie. The testbench runs the case with lookups
+                  answered oldest first, newest first and at random, and the records must not
+                  change.
+long_chain        Two back-to-back reads of 5,500 bases with about 1,000 anchors on one diagonal
+                  each, one per strand. Each gives one chain of all its anchors.
+backpressure      Six reads of eight diagonal pieces with ``MIN_SCORE`` 20 (59 records). The
+                  testbench withholds ``chn_credit`` in stretches.
+reset             Four reads of 800 bases, then two short reads after a reset (see below).
+================  ================================================================================
+
+Top cases
+~~~~~~~~~
+
+The top testbench drives ``s_read_`` and APB and answers ``m_idx_`` from ``memory.hex`` with a
+latency of 80 to 120 cycles, two beats an access and IDs out of order. Records of different reads
+interleave on ``m_chain_``, so it compares the records of each read in order and the set of reads.
+Every top case writes ``TABLE_BASE`` = 0x8C000000 before the first read, which puts the bucket
+records at byte addresses of 37 bits. ``BUCKET_BITS`` stays at 24 and the
+other registers at their reset values unless the case changes them. Rest blocks start at block
+0x0A000000. Records of n <= 6 carry a random rest pointer, and every unused position slot holds
+random bits.
+
+================  ================================================================================
+case              covers
+================  ================================================================================
+workload          Sixteen reads of 1,721 to 2,100 bases and 924 to 1,024 anchors, with the
+                  statistics below. This case gives the throughput figure.
+basic             Reads of 0 and 20 bases, a 250-base read on strand 0, a 700-base read on strand
+                  1 split into two diagonals, and a 1,500-base read whose buckets include n = 6,
+                  7, 14, 15 and a record of n = 200, which is read as 38.
+too_long          Reads of 16,385 bases (*too long*, dropped) and of exactly 16,384 bases
+                  (staged) between ordinary reads. The 16,384-base read repeats a 10-base unit, so
+                  its 1,637 lookups all go to one empty bucket, and all but the first few end
+                  at the cache.
+overflow          Reads of 1,025 and 1,024 anchors, then an ordinary read.
+errors            A record block in error, the second rest block of an n = 20 bucket in error, a
+                  read of 1,100 anchors with an error, the first read again (an error is not
+                  cached, so it ends in error again), and ordinary reads between them.
+collide           Four identical 300-base reads in a row, then another read. The dispatcher hands
+                  the four to the four partitions at once, so they ask for the same buckets in
+                  the same cycles. Their records differ only in the read identifier.
+regs              Six reads with new ``SEED``, ``CHAIN0`` and ``CHAIN1`` values written before
+                  reads 1 to 5. These include k = 20 and w = 0 (taken as 16 and 1), and k = 0 and
+                  w = 31 (taken as 1 and 16) with ``MIN_SCORE`` 0, so every single anchor is sent
+                  as a chain of score 1. The last read returns to the defaults.
+reset             Six reads of 1,000 bases, then three short reads after a core reset.
+================  ================================================================================
+
+Reset cases
+~~~~~~~~~~~
+
+A reset case holds two read sets over one index. The first set (``seq.hex`` or ``reads.hex``, with
+``expect.hex`` and ``params.hex``) is the traffic during which the testbench asserts the reset, at a
+point of its choosing while lookups and records are in flight. Records taken before the reset must
+each match the first set's expectation for their read, but reads may be cut short. The second set
+has the same files with the suffix 2 and is sent after the reset (at the top, after the cache
+sweep). It must match in full. The top's registers keep their values through a core reset, so the
+second set uses the same configuration, and its read identifiers differ from the first set's.
+
+Case files
+----------
+
+Every file begins with the line ``// Generated by model/gen_cases.py from the seed in its name; do
+not edit.``. Entries are hex, one a line, most significant digit first, with a fixed number of
+digits per file. A file with a present bit ends at the first entry whose present bit is 0, or at
+the end of the file.
+
+Partition files
+~~~~~~~~~~~~~~~
+
+=================  =====  ======  ===========================================================
+file               bits   digits  fields
+=================  =====  ======  ===========================================================
+``seq.hex``        68     17      67 present, 66 ``seq_hdr``, 65 ``seq_last``, 64 zero, 63:0
+                                  ``seq_data``. Two header beats per read, then the base
+                                  beats. For a read of length 0 the second header beat has
+                                  ``seq_last``.
+``buckets.hex``    64     16      63 present, 62 error (the lookup ends with status error and
+                                  no data), 55:32 bucket (hash mod 2^B), 31:24 n (0 to 38),
+                                  23:0 index of the bucket's first position in
+                                  ``positions.hex``. A bucket that is not listed answers status
+                                  empty, and so does one listed with n = 0.
+``positions.hex``  32     8       Positions, bit 31 strand and 30:0 reference position.
+``params.hex``     32     8       0: B, 1: number of reads, 2: anchors scored, 3: number of
+                                  records.
+``expect.hex``     66     17      65 present, 64 last beat of a record, 63:0 data. The exact
+                                  ``chn_`` beat sequence.
+=================  =====  ======  ===========================================================
+
+Top files
+~~~~~~~~~
+
+=================  =====  ======  ===========================================================
+file               bits   digits  fields
+=================  =====  ======  ===========================================================
+``reads.hex``      66     17      65 present, 64 last beat of the read, 63:0
+                                  ``s_read_tdata``.
+``memory.hex``     296    74      295 present, 294 error (every beat of an access to this
+                                  block gets RRESP 2), 293:256 block address in 32-byte units,
+                                  255:0 the 32 bytes with beat 0 in bits 127:0. Only the blocks
+                                  that reads touch are listed, and any other block reads as
+                                  zeros (a record with n = 0).
+``regs.hex``       64     16      63 present, 47:40 number of the read before whose header the
+                                  write is done, 39:32 APB byte address, 31:0 data. Other bits
+                                  are 0.
+``expect.hex``     66     17      65 present, 64 last beat of a record, 63:0 data. The records
+                                  read by read in stream order, each read's records in order
+                                  and ending with its end-of-read record.
+``params.hex``     32     8       0: number of reads, 1: anchors scored, 2: anchors per index
+                                  access x 100, 3: hits per minimizer x 100.
+=================  =====  ======  ===========================================================
+
+The testbench must wait for a write to complete before it sends the header of the read it is
+numbered for, because the new value applies to reads whose header is accepted after the write.
+
+Counts
+~~~~~~
+
+An anchor is scored when its read ends normally. Reads that end with *overflow*, a lookup error or
+*too long* score none, so the anchors in ``params.hex`` equal the ``sts_anchor`` pulses of a
+partition and the final ``ANCHORS`` value at the top. The number of reads equals ``READS``.
+
+For the top statistics, a lookup of a non-empty bucket counts as one record access, and one more
+where n > 6. Hits per minimizer is the anchors over the lookups.
+
+Workload statistics
+-------------------
+
+Each workload read is taken from a random place and strand of the reference. About 90% of the
+minimizers carry their true position on the read's diagonal, and the other hits are random, 30%
+of them within 3,000 bases of the diagonal. Every fourth read has a deletion of 1,500 bases in its
+middle, which splits the diagonal in two. One lookup in 25 goes to a bucket of 7 to 16 positions,
+which needs a rest access, and every other bucket holds 1 to 6. The generator prints these figures.
+
+===================================  ======  ======  ======
+quantity                             min     mean    max
+===================================  ======  ======  ======
+read length (bases)                  1,721   1,944   2,100
+minimizers (lookups) per read        312     350     379
+anchors per read                     924     1,004   1,024
+chain records per read               7       10      16
+===================================  ======  ======  ======
+
+Over the 16 reads there are 16,059 anchors and 5,603 lookups, of which 218 need a rest access.
+That is 2.87 hits per minimizer and 2.76 anchors per index access.
+
+The mean stays below three because w = 10 gives about 0.18 minimizers a base, so a read longer
+than about 1,880 bases would pass 1,024 anchors at three hits each. We cap those reads at 1,024
+anchors rather than shorten them.
+
+Note that a random anchor that links onto the diagonal with a large gap penalty is visited first
+in backtracking and can claim the earlier part of the diagonal chain, which then closes at the
+random anchor. This is the specified behaviour, and it is why a workload read gives 7 to 16 chain
+records instead of one or two.
