@@ -38,7 +38,7 @@ One read passes through the engine as follows.
    store, in arrival order, so that it never stalls the shared R channel. The run former sorts each
    group of 32 landed anchors and writes the group back as a sorted run.
 #. When all lookups of a read have ended, its half is closed. The run merge reads the sorted runs in
-   key order and feeds the chaining unit, one anchor every 32/``LANES`` cycles.
+   key order and feeds the chaining unit, one anchor every 32/``LANES`` cycles (8 at 4 lanes).
 #. The chaining unit scores each anchor against the 32 anchors before it and writes its predecessor
    link and its anchor-store address into the score store.
 #. Backtracking scans the score store from the last anchor to the first while the next read chains,
@@ -262,10 +262,15 @@ record output          chain and end-of-read records, ``chn_`` credits
 The slot of an anchor is 32/``LANES`` cycles (4 at 8 lanes). During the slot of anchor *i* - 1 the
 lanes compute the gains and the candidates f(*j*) + gain(*j*, *i*) of the 31 older anchors and the
 gain of anchor *i* - 1. In the first cycle of anchor *i*'s slot, f(*i* - 1) is added to its gain and
-compared with k. The comparisons of the older candidates with that result, the skip counter (a
-parallel prefix of saturating steps) and the selection follow in the next cycles, and f(*i*) and
-p(*i*) are registered before the slot ends. ``LANES`` may be 4 or 8. At 16 lanes the slot is two
-cycles, which does not hold the select, so 16 is not supported.
+compared with k. The select then scans the older candidates newest first, ``LANES`` a cycle, with
+the running best, the marked set as a 32-bit mask and the skip counter, and f(*i*) and p(*i*) are
+registered before the slot ends.
+
+``LANES`` is 4. The first synthesis at 8 lanes counted about 127,000 cells in the partition, and
+the lanes with the parallel select of that version were the largest part, so 4 lanes with a
+sequential select come nearest the estimate of 26,000 cells. At 8 lanes the select chains eight
+compare steps in a cycle and does not meet 1.111 ns, and 16 lanes are not supported. The engine's
+rate is then half an anchor a cycle, which the throughput goal scales to 8 lanes.
 
 Memories
 --------
@@ -294,19 +299,21 @@ never used after a cycle without a read.
 A half of the anchor store is held from the first anchor of a read until its backtracking ends,
 because backtracking reads the positions through the slots. Collection of the next read can start
 only then. Backtracking visits one anchor a cycle, so it holds the half for at most about 1,100 cycles
-after chaining, while chaining of the read between them takes 4 cycles an anchor.
+after chaining, while chaining of the read between them takes 8 cycles an anchor.
 
 Throughput
 ----------
 
 The engine's target is one anchor scored a cycle at 8 lanes (``LANES``/8 in general), 900 anchors
-per 1,000 cycles at sign-off. Each partition scores one anchor a slot. A partition keeps chaining
-busy when the next read's anchors are collected before the current read's chaining ends. The index
-port carries one beat a cycle, and a record costs two beats, so it delivers 1.5 anchors a cycle at 3
-anchors an access, which leaves collection of a 1,024-anchor read about 2,700 cycles at a quarter of
-the port. Together with the 1,100 cycles that backtracking holds the previous half, that is within
-the 4,096 cycles of chaining. At 2 anchors an access the port carries one anchor a cycle and
-collection becomes the bound.
+per 1,000 cycles scaled to 8 lanes at sign-off. At 4 lanes each partition scores one anchor every 8
+cycles, so the engine's own bound is 500 anchors per 1,000 cycles and every partition must be busy
+90% of the time. A partition keeps chaining busy when the next read's anchors are collected before
+the current read's chaining ends. The index port carries one beat a cycle, and a record costs two
+beats, so it delivers 1.5 anchors a cycle at 3 anchors an access. Collection of a 1,024-anchor read
+then takes about 2,700 cycles at a quarter of the port. Together with the 1,100 cycles that
+backtracking holds the previous half, that is well within the 8,192 cycles of chaining. At 8 lanes
+the same sum is within 4,096 cycles only at about 3 anchors an access, and at 2 anchors an access
+the port bounds the engine at one anchor a cycle.
 
 The top workload uses reads of 1,700 to 2,100 bases with k = 15 and w = 10, three hits a minimizer
 (three anchors an access) and reads of 900 to 1,024 anchors.

@@ -1,6 +1,6 @@
 // Hardened partition that seeds, collects, chains and backtracks one read at a time in each half.
 module sce_part #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -185,7 +185,6 @@ module sce_part #(
     .candidate_strand  (candidate_strand),
     .candidate_position(candidate_position),
     .candidate_take    (candidate_take),
-    .read_failed       (read_failed),
     .lkq_valid         (lkq_valid),
     .lkq_tag           (lkq_tag),
     .lkq_hash          (lkq_hash),

@@ -8,7 +8,6 @@ module sce_part_lookup (
   input  logic        candidate_strand,
   input  logic [13:0] candidate_position,
   output logic        candidate_take,
-  input  logic        read_failed,
 
   output logic        lkq_valid,
   output logic [3:0]  lkq_tag,
@@ -54,10 +53,8 @@ module sce_part_lookup (
     end
   end
 
-  // Once the read has overflowed or met an error its anchors are never used,
-  // so the remaining minimizers are dropped instead of looked up.
-  assign issue = candidate_valid && !read_failed && credit_count != '0 && busy != '1;
-  assign candidate_take = issue || (candidate_valid && read_failed);
+  assign issue = candidate_valid && credit_count != '0 && busy != '1;
+  assign candidate_take = issue;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,0 +1,32 @@
+include = "signoff/sce_part.limits.toml"
+design = "designs/sce_part.json"
+
+[files]
+synth = "build/flow/sce_part/synth.v"
+odb = "build/flow/sce_part/final.odb"
+gds = "build/flow/sce_part/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/sce_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sce_part.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after synthesis"
