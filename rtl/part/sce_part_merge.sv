@@ -1,4 +1,4 @@
-// Read descriptor and 32-way merge of the sorted runs of a closed half.
+// Read descriptor and run merge of a closed half, by a sequential scan of the run heads.
 module sce_part_merge (
   input  logic             clk,
   input  logic             rst_n,
@@ -45,14 +45,31 @@ module sce_part_merge (
   output logic             merge_idle
 );
 
-  localparam logic [2:0] IDLE    = 3'd0;
-  localparam logic [2:0] LOAD    = 3'd1;
-  localparam logic [2:0] PREPARE = 3'd2;
-  localparam logic [2:0] SEND    = 3'd3;
-  localparam logic [2:0] FETCH   = 3'd4;
-  localparam logic [2:0] SELECT  = 3'd5;
+  localparam logic [1:0] IDLE  = 2'd0;
+  localparam logic [1:0] LOAD  = 2'd1;
+  localparam logic [1:0] MERGE = 2'd2;
 
-  logic [2:0] state;
+  typedef struct packed {
+    logic        valid;
+    logic [45:0] key;
+    logic [4:0]  run;
+    logic [4:0]  index;
+    logic        last;
+  } head_t;
+
+  // Runs are distinct among the candidates, so ordering by (key, run) never ties.
+  function automatic head_t first_of(input head_t held, input head_t other);
+    if (other.valid && (!held.valid || {other.key, other.run} < {held.key, held.run})) begin
+      return other;
+    end
+    return held;
+  endfunction
+
+  function automatic head_t gated(input head_t head, input logic enable);
+    return enable ? head : '0;
+  endfunction
+
+  logic [1:0] state;
 
   // DESCRIPTOR
 
@@ -103,68 +120,55 @@ module sce_part_merge (
     end
   end
 
-  // WINNER, RUNNER-UP AND REFILL
+  // WINNER AND REFILL
 
   logic        winner_valid;
-  logic [4:0]  winner_run;
   logic [45:0] winner_key;
+  logic [4:0]  winner_run;
   logic [4:0]  winner_index;
   logic        winner_last;
+  logic        excluding;      // the winner's run stays out of the scan
   logic [4:0]  next_index;
-  logic        send_fire;
-
-  logic        runner_valid;
-  logic [4:0]  runner_run;
-  logic [45:0] runner_key;
-  logic [4:0]  runner_index;
-  logic        runner_last;
-
-  logic        refill_pending;
-  logic        refill_odd;
-  logic        refill_macro;
+  logic        refill_due;
+  logic        fetch;          // refill word on read_word
   logic        update;
-  logic        update_valid;
-  logic [4:0]  update_run;
   logic [45:0] update_key;
+  logic [4:0]  update_run;
   logic [4:0]  update_index;
   logic        update_last;
-  logic        runner_first;
 
+  assign an_valid = winner_valid;
+  assign an_anchor = winner_key;
+  assign an_slot = {winner_run, winner_index};
   assign next_index = winner_index + 5'd1;
-  assign send_fire = state == SEND && winner_valid && (!an_valid || an_ready) && (winner_last || grant);
 
-  // HEADS AND ORDER
-
-  // ahead[i][j] for i < j is set when head i comes first, that is when its key is not
-  // greater than head j's. Only the row and column of a replaced head change, so one
-  // row of comparators keeps the order complete and the winner needs no compare tree.
-  logic [31:0][45:0] head_key;
-  logic [31:0][4:0]  head_index;
-  logic [31:0]       head_last;
-  logic [31:0]       head_valid;
-  logic [31:0][31:0] ahead;
-  logic [31:0]       update_less;
-  logic [30:0]       update_equal;
-  logic [31:0]       candidates;
-  logic [31:0]       best;
-  logic [4:0]        best_run;
-
-  always_comb begin
-    for (int run = 0; run < 32; run++) begin
-      update_less[run] = head_key[run] < update_key;
+  // Loads and refills share one update path, which registers the read word before the comparators.
+  always_ff @(posedge clk) begin
+    if (load_pending) begin
+      update_run <= load_pending_run;
+      update_key <= read_word[0][45:0];
+      update_index <= '0;
+      update_last <= {load_pending_run, 5'd0} == last_slot;
     end
-    for (int run = 0; run < 31; run++) begin
-      update_equal[run] = head_key[run] == update_key;
+    if (fetch) begin
+      update_run <= winner_run;
+      update_key <= next_index[0] ? read_word[next_index[1]][91:46] : read_word[next_index[1]][45:0];
+      update_index <= next_index;
+      update_last <= next_index == 5'd31 || {winner_run, next_index} == last_slot;
     end
   end
+
+  // HEADS
+
+  head_t stored [32];
 
   for (genvar run = 0; run < 32; run++) begin : g_head
     logic        head_clk;
     logic        writing;
+    logic        valid;
     logic [45:0] key;
     logic [4:0]  index;
     logic        last;
-    logic [31:0] row;
 
     assign writing = update && update_run == 5'(run);
 
@@ -181,59 +185,72 @@ module sce_part_merge (
       last <= update_last;
     end
 
-    assign head_key[run] = key;
-    assign head_index[run] = index;
-    assign head_last[run] = last;
-
+    // A run is spent once its last anchor wins, before the next scan can reach it.
     always_ff @(posedge clk) begin
       if (!rst_n || start) begin
-        head_valid[run] <= 1'b0;
+        valid <= 1'b0;
+      end else if (excluding && winner_last && winner_run == 5'(run)) begin
+        valid <= 1'b0;
       end else if (writing) begin
-        head_valid[run] <= update_valid;
+        valid <= 1'b1;
       end
     end
 
-    assign row[run:0] = '0;
-    assign ahead[run] = row;
-
-    for (genvar other = run + 1; other < 32; other++) begin : g_pair
-      always_ff @(posedge clk) begin
-        if (writing) begin
-          row[other] <= !update_less[other];
-        end else if (update && update_run == 5'(other)) begin
-          row[other] <= update_less[run] || update_equal[run];
-        end
-      end
-    end
+    assign stored[run] = '{valid: valid && !(excluding && winner_run == 5'(run)), key: key, run: 5'(run),
+                           index: index, last: last};
   end
 
-  // The first valid head in (key, run) order among the candidates.
+  // SCAN
+
+  // Five heads a cycle over seven groups, in two stages: the head read and one compare step
+  // take the first cycle, two compare steps the second. The refill rides in the fifth pair,
+  // so a scan and the refill of the last winner's run both finish within eight cycles.
+  logic [6:0] scan_select;     // one-hot group in the first stage
+  logic       scanning;
+  logic       scan_tail;       // second stage holds the last group
+  logic       scan_done;
+  logic       choose;
+  head_t      lane [5];
+  head_t      refill;
+  head_t      pair [3];
+  head_t      best;
+  head_t      pairs_first;
+  head_t      best_first;
+  head_t      folded;
+
+  assign scanning = state == MERGE && scan_select != '0;
+
+  // head reads
   always_comb begin
-    for (int run = 0; run < 32; run++) begin
-      best[run] = candidates[run];
-      for (int other = 0; other < 32; other++) begin
-        if (other < run && candidates[other] && ahead[other][run]) begin
-          best[run] = 1'b0;
+    for (int position = 0; position < 5; position++) begin
+      lane[position] = '0;
+      for (int group = 0; group < 7; group++) begin
+        if (group * 5 + position < 32) begin
+          lane[position] = lane[position] | gated(stored[group * 5 + position], scanning && scan_select[group]);
         end
-        if (other > run && candidates[other] && !ahead[run][other]) begin
-          best[run] = 1'b0;
-        end
-      end
-    end
-    best_run = '0;
-    for (int run = 0; run < 32; run++) begin
-      if (best[run]) begin
-        best_run = best_run | 5'(run);
       end
     end
   end
 
-  always_comb begin
-    candidates = head_valid;
-    if (state == SEND) begin
-      candidates[winner_run] = 1'b0;
-    end
+  assign refill = '{valid: update && state == MERGE, key: update_key, run: update_run, index: update_index,
+                    last: update_last};
+
+  // first stage
+  always_ff @(posedge clk) begin
+    pair[0] <= first_of(lane[0], lane[1]);
+    pair[1] <= first_of(lane[2], lane[3]);
+    pair[2] <= first_of(lane[4], refill);
   end
+
+  // second stage
+  assign pairs_first = first_of(pair[0], pair[1]);
+  assign best_first = first_of(best, pair[2]);
+  assign folded = first_of(best_first, pairs_first);
+
+  // The next winner is taken once the last one has been accepted, the scan has left the
+  // second stage and the refill of the last winner's run has passed the first.
+  assign choose = state == MERGE && (!winner_valid || an_ready) && !refill_due && !fetch && !update
+                  && (scan_tail || scan_done);
 
   // MERGE SEQUENCE
 
@@ -241,20 +258,27 @@ module sce_part_merge (
     if (!rst_n) begin
       state <= IDLE;
       rd_valid <= 1'b0;
-      an_valid <= 1'b0;
       load_pending <= 1'b0;
-      refill_pending <= 1'b0;
+      refill_due <= 1'b0;
+      fetch <= 1'b0;
       update <= 1'b0;
       winner_valid <= 1'b0;
-      runner_valid <= 1'b0;
+      best.valid <= 1'b0;
     end else begin
       load_pending <= load_fire;
-      update <= load_pending || (state == FETCH);
+      fetch <= refill_due && grant;
+      update <= load_pending || fetch;
       if (rd_valid && rd_ready) begin
         rd_valid <= 1'b0;
       end
-      if (an_valid && an_ready) begin
-        an_valid <= 1'b0;
+      if (refill_due && grant) begin
+        refill_due <= 1'b0;
+      end
+      if (winner_valid && an_ready) begin
+        winner_valid <= 1'b0;
+      end
+      if (state == MERGE) begin
+        best <= folded;
       end
       case (state)
         IDLE: begin
@@ -265,81 +289,42 @@ module sce_part_merge (
         end
         LOAD: begin
           if (!rd_valid && load_run == runs && !load_pending && !update) begin
-            state <= rd_count == '0 ? IDLE : PREPARE;
+            state <= rd_count == '0 ? IDLE : MERGE;
+            best.valid <= 1'b0;
           end
-        end
-        PREPARE: begin
-          state <= SEND;
-          winner_valid <= 1'b1;
-        end
-        SEND: begin
-          if (!winner_valid) begin
-            if (!an_valid) begin
-              state <= IDLE;
-            end
-          end else if (send_fire) begin
-            state <= FETCH;
-            an_valid <= 1'b1;
-            refill_pending <= !winner_last;
-            runner_valid <= best != '0;
-          end
-        end
-        FETCH: begin
-          state <= SELECT;
         end
         default: begin
-          state <= SEND;
-          winner_valid <= update_valid || runner_valid;
+          if (choose) begin
+            state <= folded.valid ? MERGE : IDLE;
+            winner_valid <= folded.valid;
+            refill_due <= folded.valid && !folded.last;
+            best.valid <= 1'b0;
+          end
         end
       endcase
     end
   end
 
-  assign runner_first = !update_valid || (runner_valid && runner_key < update_key);
-
-  // Loads and refills share one update path, which registers the read word before the comparators.
   always_ff @(posedge clk) begin
-    if (load_pending) begin
-      update_valid <= 1'b1;
-      update_run <= load_pending_run;
-      update_key <= read_word[0][45:0];
-      update_index <= '0;
-      update_last <= {load_pending_run, 5'd0} == last_slot;
+    if (state != MERGE || choose) begin
+      scan_select <= 7'd1;
+      scan_tail <= 1'b0;
+      scan_done <= 1'b0;
+    end else begin
+      scan_select <= scan_select << 1;
+      scan_tail <= scan_select[6];
+      scan_done <= scan_done || scan_tail;
     end
-    if (state == FETCH) begin
-      update_valid <= refill_pending;
-      update_run <= winner_run;
-      update_key <= refill_odd ? read_word[refill_macro][91:46] : read_word[refill_macro][45:0];
-      update_index <= next_index;
-      update_last <= next_index == 5'd31 || {winner_run, next_index} == last_slot;
-      runner_key <= head_key[runner_run];
-      runner_index <= head_index[runner_run];
-      runner_last <= head_last[runner_run];
+    if (state != MERGE) begin
+      excluding <= 1'b0;
+    end else if (choose) begin
+      excluding <= folded.valid;
     end
-    if (send_fire) begin
-      an_anchor <= winner_key;
-      an_slot <= {winner_run, winner_index};
-      runner_run <= best_run;
-      refill_odd <= next_index[0];
-      refill_macro <= next_index[1];
-    end
-    if (state == PREPARE) begin
-      winner_run <= best_run;
-      winner_key <= head_key[best_run];
-      winner_index <= head_index[best_run];
-      winner_last <= head_last[best_run];
-    end
-    if (state == SELECT) begin
-      if (runner_first) begin
-        winner_run <= runner_run;
-        winner_key <= runner_key;
-        winner_index <= runner_index;
-        winner_last <= runner_last;
-      end else begin
-        winner_key <= update_key;
-        winner_index <= update_index;
-        winner_last <= update_last;
-      end
+    if (choose) begin
+      winner_key <= folded.key;
+      winner_run <= folded.run;
+      winner_index <= folded.index;
+      winner_last <= folded.last;
     end
   end
 
@@ -351,8 +336,8 @@ module sce_part_merge (
     request_row = {load_run[4:0], 3'd0};
     if (state == LOAD && load_run < runs) begin
       request_valid = 1'b1;
-    end else if (state == SEND && winner_valid && !winner_last) begin
-      request_valid = !an_valid || an_ready;
+    end else if (state == MERGE && refill_due) begin
+      request_valid = 1'b1;
       request_macro = next_index[1];
       request_row = {winner_run, next_index[4:2]};
     end
