@@ -231,6 +231,21 @@ needs no allocation and at most one access is open per ID. The record is one bur
 (ARLEN 1). Where *n* > 6, the rest is a second burst of 2 x ceil((*n* - 6) / 8) beats on the same
 ID, issued after the record's last beat. Rest requests take priority over new record requests.
 
+The protocol of lookups, fills and result return was model-checked in Murphi before its RTL was
+written (``protocol/``, ``make model``). The models settled these rules:
+
+* An R beat with an error response ends the lookup at once, but its ARID stays draining until the
+  access's last beat, and a new record read on that ARID waits for it. Otherwise a reused tag
+  could take the old access's later beats.
+* A lookup that has passed arbitration already holds an entry of its partition's hit-final queue,
+  so a partition gets at most two lookups into the bank pipeline while the queue has room for two.
+* A fill write holds a lookup to the same bank for one cycle, so the lookup reads the filled
+  entry.
+* Every record whose two beats are OKAY fills the cache, also after a hit. Status empty comes only
+  from a cache hit with n = 0, and a lookup that ends through R beats has status found.
+* Beats of IDs opened before a core reset are dropped only while the sweep runs. The memory must
+  drop its accesses at ARESETn, which the 2,048 cycles of the sweep cover with a wide margin.
+
 The lookup latency is counted from the partition's ``lkq_`` output flop (edge 0). The top captures
 the request in its input queue for that partition (edge 1), arbitrates it and registers the bank
 address into the SRAM (edge 2), and captures the read data in the read-data register (edge 3). That
@@ -261,10 +276,12 @@ record output          chain and end-of-read records, ``chn_`` credits
 
 The slot of an anchor is 32/``LANES`` cycles (4 at 8 lanes). During the slot of anchor *i* - 1 the
 lanes compute the gains and the candidates f(*j*) + gain(*j*, *i*) of the 31 older anchors and the
-gain of anchor *i* - 1. In the first cycle of anchor *i*'s slot, f(*i* - 1) is added to its gain and
-compared with k. The select then scans the older candidates newest first, ``LANES`` a cycle, with
-the running best, the marked set as a 32-bit mask and the skip counter, and f(*i*) and p(*i*) are
-registered before the slot ends.
+gain of anchor *i* - 1. The select scans the candidates newest first, ``LANES`` a cycle, with the
+running best, the marked set as a 32-bit mask and the skip counter, and registers f(*i*) and p(*i*)
+before the next slot begins. Within a cycle each lane is compared in parallel with the best so far
+and with the earlier lanes of its group, so a cycle holds one compare level, not a chain of four.
+The newest candidate's sum is formed in the previous slot from the running best, so no adder stands
+in front of the first compare.
 
 ``LANES`` is 4. The first synthesis at 8 lanes counted about 127,000 cells in the partition, and
 the lanes with the parallel select of that version were the largest part, so 4 lanes with a
@@ -298,8 +315,9 @@ never used after a cycle without a read.
 
 A half of the anchor store is held from the first anchor of a read until its backtracking ends,
 because backtracking reads the positions through the slots. Collection of the next read can start
-only then. Backtracking visits one anchor a cycle, so it holds the half for at most about 1,100 cycles
-after chaining, while chaining of the read between them takes 8 cycles an anchor.
+only then. Backtracking visits one anchor a cycle, and a contested claim holds it about 13 cycles
+until the claim is settled. With 13 to 15% of anchors contested in random data, a 1,000-anchor read
+takes about 2,900 cycles to backtrack, while chaining of the read between them takes 8,192.
 
 Throughput
 ----------
@@ -310,8 +328,8 @@ cycles, so the engine's own bound is 500 anchors per 1,000 cycles and every part
 90% of the time. A partition keeps chaining busy when the next read's anchors are collected before
 the current read's chaining ends. The index port carries one beat a cycle, and a record costs two
 beats, so it delivers 1.5 anchors a cycle at 3 anchors an access. Collection of a 1,024-anchor read
-then takes about 2,700 cycles at a quarter of the port. Together with the 1,100 cycles that
-backtracking holds the previous half, that is well within the 8,192 cycles of chaining. At 8 lanes
+then takes about 2,700 cycles at a quarter of the port. Together with the 2,900 cycles that
+backtracking holds the previous half, that is within the 8,192 cycles of chaining. At 8 lanes
 the same sum is within 4,096 cycles only at about 3 anchors an access, and at 2 anchors an access
 the port bounds the engine at one anchor a cycle.
 

@@ -33,8 +33,9 @@ module sce_part_backtrack (
   output logic        push_strand,
   output logic [1:0]  push_cause,
   output logic [30:0] push_head_ref,
-  output logic [30:0] push_end_ref,
   output logic [13:0] push_head_query,
+  output logic        push_end,         // end position of the chain pushed in the cycle before
+  output logic [30:0] push_end_ref,
   output logic [13:0] push_end_query
 );
 
@@ -42,8 +43,6 @@ module sce_part_backtrack (
 
   // ISSUE
 
-  // Every anchor in flight may close a chain, so an anchor is issued only while the record
-  // queue has room for all of them. Anchors known not to emit give their room back early.
   logic        active;
   logic [9:0]  visit;
   logic [10:0] remaining;
@@ -51,12 +50,14 @@ module sce_part_backtrack (
   logic [15:0] records;
   logic        want;
   logic        issued;
+  logic        claim_room;
   logic        pipe_busy;
   logic        finish;
+  logic        fire;
   logic        resolve_early;
   logic        resolve_late;
 
-  assign want = active && remaining != 11'd0 && reserved < queue_room;
+  assign want = active && remaining != 11'd0 && claim_room;
   assign score_read = want;
   assign score_bank = visit[2:1];
   assign score_row = {score_half, visit[9:3]};
@@ -68,24 +69,62 @@ module sce_part_backtrack (
 
   logic        entry_valid;
   logic [4:0]  entry_index;
-  logic        claim_valid_stage;
-  logic [4:0]  claim_slot;
-  logic [15:0] claim_entry;
+  logic [15:0] entry_word;
+
+  assign entry_word = entry_index[0] ? score_data[31:16] : score_data[15:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= 1'b0;
-      claim_valid_stage <= 1'b0;
     end else begin
       entry_valid <= issued;
-      claim_valid_stage <= entry_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     entry_index <= visit[4:0];
-    claim_slot <= entry_index;
-    claim_entry <= entry_index[0] ? score_data[31:16] : score_data[15:0];
+  end
+
+  // CLAIM STAGE
+
+  // Score-store data lasts one cycle, so a spare register takes it while the claim stage holds.
+  logic        claim_valid;
+  logic [4:0]  claim_index;
+  logic [15:0] claim_entry;
+  logic        spare_valid;
+  logic [4:0]  spare_index;
+  logic [15:0] spare_entry;
+  logic        advance;
+  logic [1:0]  held;
+
+  assign advance = !claim_valid || fire;
+  assign held = 2'(claim_valid) + 2'(spare_valid) + 2'(entry_valid) - 2'(fire);
+  assign claim_room = held < 2'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claim_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (advance) begin
+      claim_valid <= spare_valid || entry_valid;
+      spare_valid <= spare_valid && entry_valid;
+    end else begin
+      spare_valid <= spare_valid || entry_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && spare_valid) begin
+      claim_index <= spare_index;
+      claim_entry <= spare_entry;
+    end else if (advance) begin
+      claim_index <= entry_index;
+      claim_entry <= entry_word;
+    end
+    if (entry_valid && (spare_valid || !advance)) begin
+      spare_index <= entry_index;
+      spare_entry <= entry_word;
+    end
   end
 
   // CLAIMS
@@ -94,33 +133,38 @@ module sce_part_backtrack (
   // anchors, so no two open claims share an entry. A link of 32 claims the entry that the
   // current anchor is vacating, which therefore counts as free.
   logic       claimed [32];
-  logic [4:0] pred_slot;
+  logic       contest_pending;    // a contested claim is not yet resolved
+  logic       close_read;         // the anchor-store port reads a closing chain's end
   logic       has_pred;
   logic [4:0] pred_offset;
+  logic [4:0] pred_slot;
+  logic       pred_taken;
   logic       is_claimed;
   logic       takes;
+  logic       contested;
   logic       may_emit;
 
   assign has_pred = claim_entry[15];
   assign pred_offset = claim_entry[14:10];
-  assign pred_slot = claim_slot - pred_offset - 5'd1;
-  assign is_claimed = claimed[claim_slot];
-  assign takes = has_pred && (pred_offset == 5'd31 || !claimed[pred_slot]);
-  assign may_emit = !takes && (is_claimed || {11'd0, k} >= {1'b0, min_score});
-  assign resolve_early = claim_valid_stage && !may_emit;
+  assign pred_slot = claim_index - pred_offset - 5'd1;
+  assign is_claimed = claimed[claim_index];
+  assign pred_taken = pred_offset != 5'd31 && claimed[pred_slot];
+  assign takes = has_pred && !pred_taken;
+  assign contested = has_pred && pred_taken;
+  assign may_emit = !takes && (contested || is_claimed || {11'd0, k} >= {1'b0, min_score});
 
-  assign bt_read = claim_valid_stage;
-  assign bt_half = anchor_half;
-  assign bt_slot = claim_entry[9:0];
+  // Nothing behind a contested anchor moves on until its claim is settled, since the
+  // predecessor may be next and needs the winning head for its gain.
+  assign fire = claim_valid && !contest_pending && !close_read && reserved < queue_room;
 
   always_ff @(posedge clk) begin
     if (!rst_n || (go && !active)) begin
       for (int slot = 0; slot < 32; slot++) begin
         claimed[slot] <= 1'b0;
       end
-    end else if (claim_valid_stage) begin
-      claimed[claim_slot] <= 1'b0;
-      if (takes) begin
+    end else if (fire) begin
+      claimed[claim_index] <= 1'b0;
+      if (has_pred) begin
         claimed[pred_slot] <= 1'b1;
       end
     end
@@ -137,7 +181,9 @@ module sce_part_backtrack (
     logic [4:0] pred_slot;
     logic       claimed;
     logic       takes;
+    logic       contested;
     logic       may_emit;
+    logic [9:0] anchor;       // anchor-store slot, the end of a chain that opens here
   } visit_t;
 
   logic   track_valid [TRACK];
@@ -149,7 +195,7 @@ module sce_part_backtrack (
         track_valid[stage] <= 1'b0;
       end
     end else begin
-      track_valid[0] <= claim_valid_stage;
+      track_valid[0] <= fire;
       for (int stage = 1; stage < TRACK; stage++) begin
         track_valid[stage] <= track_valid[stage - 1];
       end
@@ -157,20 +203,31 @@ module sce_part_backtrack (
   end
 
   always_ff @(posedge clk) begin
-    track[0] <= {claim_slot, pred_slot, is_claimed, takes, may_emit};
+    track[0] <= {claim_index, pred_slot, is_claimed, takes, contested, may_emit, claim_entry[9:0]};
     for (int stage = 1; stage < TRACK; stage++) begin
       track[stage] <= track[stage - 1];
     end
   end
 
+  assign resolve_early = track_valid[0] && !track[0].may_emit;
+
   // HEAD POSITIONS
 
-  // The anchor that claims p leaves its position at entry p for the gain of the link.
+  // The anchor that claims p leaves its position at entry p for the gain of the link. The
+  // gain needs only the low 16 reference bits, and 17 are kept so that a claimant's full
+  // reference can be rebuilt from the contesting anchor.
   logic        strand_q;
   logic [30:0] ref_q;
   logic [13:0] query_q;
-  logic [30:0] head_ref [32];
+  logic [16:0] head_ref [32];
   logic [13:0] head_query [32];
+  logic [4:0]  head_read_slot;
+  logic        contest_read;
+  logic        contest_valid;
+  logic        contest_wins;
+  logic [4:0]  update_pred_slot;
+  logic [30:0] update_ref;
+  logic [13:0] update_query;
 
   always_ff @(posedge clk) begin
     strand_q <= bt_anchor[45];
@@ -180,24 +237,28 @@ module sce_part_backtrack (
 
   for (genvar slot = 0; slot < 32; slot++) begin : g_head
     logic        head_clk;
-    logic [30:0] stored_ref;
+    logic [16:0] stored_ref;
     logic [13:0] stored_query;
 
     sce_clock_gate u_head_gate (
       .clk        (clk),
-      .enable     (track_valid[1] && track[1].takes && track[1].pred_slot == 5'(slot)),
+      .enable     ((track_valid[1] && track[1].takes && track[1].pred_slot == 5'(slot))
+                   || (contest_wins && update_pred_slot == 5'(slot))),
       .test_enable(test_mode),
       .gated_clk  (head_clk)
     );
 
     always_ff @(posedge head_clk) begin
-      stored_ref <= ref_q;
-      stored_query <= query_q;
+      stored_ref <= contest_valid ? update_ref[16:0] : ref_q[16:0];
+      stored_query <= contest_valid ? update_query : query_q;
     end
 
     assign head_ref[slot] = stored_ref;
     assign head_query[slot] = stored_query;
   end
+
+  // A contested anchor borrows this read port in its update cycle for the claimant's head.
+  assign head_read_slot = contest_read ? update_pred_slot : track[1].slot;
 
   // GAIN
 
@@ -205,7 +266,7 @@ module sce_part_backtrack (
   logic        gain_strand;
   logic [30:0] gain_ref;
   logic [13:0] gain_query;
-  logic [30:0] gain_head_ref;
+  logic [16:0] gain_head_ref;
   logic [13:0] gain_later;
   logic [13:0] gain_earlier;
 
@@ -213,9 +274,9 @@ module sce_part_backtrack (
     gain_strand <= strand_q;
     gain_ref <= ref_q;
     gain_query <= query_q;
-    gain_head_ref <= head_ref[track[1].slot];
-    gain_later <= strand_q ? query_q : head_query[track[1].slot];
-    gain_earlier <= strand_q ? head_query[track[1].slot] : query_q;
+    gain_head_ref <= head_ref[head_read_slot];
+    gain_later <= strand_q ? query_q : head_query[head_read_slot];
+    gain_earlier <= strand_q ? head_query[head_read_slot] : query_q;
   end
 
   // The link's own candidate test passed during chaining, so only the gain is used here.
@@ -227,7 +288,7 @@ module sce_part_backtrack (
   sce_part_gain u_gain (
     .clk          (clk),
     .same_strand  (1'b1),
-    .new_ref      (gain_head_ref),
+    .new_ref      ({14'd0, gain_head_ref}),
     .old_ref      (gain_ref),
     .query_later  (gain_later),
     .query_earlier(gain_earlier),
@@ -256,28 +317,26 @@ module sce_part_backtrack (
 
   // OPEN CHAINS
 
+  // A chain keeps its end as an anchor-store slot, and the position is read when it closes.
   logic signed [15:0] chain_score [32];
   logic [10:0]        chain_count [32];
-  logic [30:0]        chain_end_ref [32];
-  logic [13:0]        chain_end_query [32];
+  logic [9:0]         chain_end [32];
+  logic [4:0]         chain_read_slot;
 
   logic               update_valid;
   logic               update_claimed;
   logic               update_takes;
+  logic               update_contested;
   logic               update_may_emit;
-  logic [4:0]         update_pred_slot;
+  logic [9:0]         update_anchor;
   logic signed [15:0] update_score;
   logic [10:0]        update_count;
-  logic [30:0]        update_end_ref;
-  logic [13:0]        update_end_query;
+  logic [9:0]         update_end;
   logic signed [10:0] update_gain;
   logic               update_strand;
-  logic [30:0]        update_ref;
-  logic [13:0]        update_query;
   logic signed [15:0] next_score;
   logic [10:0]        next_count;
-  logic [30:0]        next_end_ref;
-  logic [13:0]        next_end_query;
+  logic [9:0]         next_end;
   logic               forward;
   logic               arriving_valid;
   visit_t             arriving;
@@ -287,34 +346,42 @@ module sce_part_backtrack (
 
   // A chain that moved on the previous anchor is still in flight to its new entry.
   assign forward = update_valid && update_takes && update_pred_slot == arriving.slot;
+  assign contest_read = update_valid && update_contested;
+  assign chain_read_slot = contest_read ? update_pred_slot : arriving.slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_valid <= 1'b0;
+      contest_valid <= 1'b0;
     end else begin
       update_valid <= arriving_valid;
+      contest_valid <= contest_read;
     end
   end
 
+  // A contested anchor keeps its update registers for one more cycle, in which the scores
+  // are compared.
   always_ff @(posedge clk) begin
-    update_claimed <= arriving.claimed;
-    update_takes <= arriving.takes;
-    update_may_emit <= arriving.may_emit;
-    update_pred_slot <= arriving.pred_slot;
-    update_gain <= link_gain;
-    update_strand <= wait_strand[GAIN_DEPTH - 1];
-    update_ref <= wait_ref[GAIN_DEPTH - 1];
-    update_query <= wait_query[GAIN_DEPTH - 1];
-    if (forward) begin
-      update_score <= next_score;
-      update_count <= next_count;
-      update_end_ref <= next_end_ref;
-      update_end_query <= next_end_query;
-    end else begin
-      update_score <= chain_score[arriving.slot];
-      update_count <= chain_count[arriving.slot];
-      update_end_ref <= chain_end_ref[arriving.slot];
-      update_end_query <= chain_end_query[arriving.slot];
+    if (!contest_read) begin
+      update_claimed <= arriving.claimed;
+      update_takes <= arriving.takes;
+      update_contested <= arriving.contested;
+      update_may_emit <= arriving.may_emit;
+      update_pred_slot <= arriving.pred_slot;
+      update_anchor <= arriving.anchor;
+      update_gain <= link_gain;
+      update_strand <= wait_strand[GAIN_DEPTH - 1];
+      update_ref <= wait_ref[GAIN_DEPTH - 1];
+      update_query <= wait_query[GAIN_DEPTH - 1];
+      if (forward) begin
+        update_score <= next_score;
+        update_count <= next_count;
+        update_end <= next_end;
+      end else begin
+        update_score <= chain_score[chain_read_slot];
+        update_count <= chain_count[chain_read_slot];
+        update_end <= chain_end[chain_read_slot];
+      end
     end
   end
 
@@ -322,13 +389,52 @@ module sce_part_backtrack (
     if (update_claimed) begin
       next_score = update_score + {{5{update_gain[10]}}, update_gain};
       next_count = update_count + 11'd1;
-      next_end_ref = update_end_ref;
-      next_end_query = update_end_query;
+      next_end = update_end;
     end else begin
       next_score = {11'd0, k};
       next_count = 11'd1;
-      next_end_ref = update_ref;
-      next_end_query = update_query;
+      next_end = update_anchor;
+    end
+  end
+
+  // CONTEST
+
+  // Both links reach p within MAX_DIST, below 2^16, so the claimant's head lies within 2^16
+  // of the contesting anchor in reference, and its low 17 bits place it.
+  logic signed [16:0] head_distance;
+  logic [30:0]        claimant_ref;
+  logic signed [15:0] contest_score;        // the contesting chain's score with this anchor
+  logic signed [15:0] claimant_score;
+  logic               claimant_reaches;     // score at least MIN_SCORE
+  logic [10:0]        claimant_count;
+  logic [9:0]         claimant_end;
+  logic [16:0]        claimant_ref_low;
+  logic [13:0]        claimant_query;
+
+  always_ff @(posedge clk) begin
+    if (contest_read) begin
+      contest_score <= next_score;
+      claimant_score <= chain_score[chain_read_slot];
+      claimant_reaches <= chain_score[chain_read_slot] >= signed'({1'b0, min_score});
+      claimant_count <= chain_count[chain_read_slot];
+      claimant_end <= chain_end[chain_read_slot];
+      claimant_ref_low <= head_ref[head_read_slot];
+      claimant_query <= head_query[head_read_slot];
+    end
+  end
+
+  assign head_distance = claimant_ref_low - update_ref[16:0];
+  assign claimant_ref = update_ref + 31'(head_distance);
+
+  assign contest_wins = contest_valid && contest_score > claimant_score;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      contest_pending <= 1'b0;
+    end else if (fire && contested) begin
+      contest_pending <= 1'b1;
+    end else if (contest_valid) begin
+      contest_pending <= 1'b0;
     end
   end
 
@@ -336,12 +442,11 @@ module sce_part_backtrack (
     logic               chain_clk;
     logic signed [15:0] stored_score;
     logic [10:0]        stored_count;
-    logic [30:0]        stored_end_ref;
-    logic [13:0]        stored_end_query;
+    logic [9:0]         stored_end;
 
     sce_clock_gate u_chain_gate (
       .clk        (clk),
-      .enable     (update_valid && update_takes && update_pred_slot == 5'(slot)),
+      .enable     (((update_valid && update_takes) || contest_wins) && update_pred_slot == 5'(slot)),
       .test_enable(test_mode),
       .gated_clk  (chain_clk)
     );
@@ -349,65 +454,93 @@ module sce_part_backtrack (
     always_ff @(posedge chain_clk) begin
       stored_score <= next_score;
       stored_count <= next_count;
-      stored_end_ref <= next_end_ref;
-      stored_end_query <= next_end_query;
+      stored_end <= next_end;
     end
 
     assign chain_score[slot] = stored_score;
     assign chain_count[slot] = stored_count;
-    assign chain_end_ref[slot] = stored_end_ref;
-    assign chain_end_query[slot] = stored_end_query;
+    assign chain_end[slot] = stored_end;
   end
 
-  // RECORDS
+  // CLOSING
 
-  logic               emit;
-  logic               emit_pending;     // the anchor at the record stage could have emitted
-  logic signed [15:0] emit_score;
-  logic [10:0]        emit_count;
-  logic               emit_strand;
-  logic [30:0]        emit_head_ref;
-  logic [13:0]        emit_head_query;
-  logic [30:0]        emit_end_ref;
-  logic [13:0]        emit_end_query;
+  // On a won contest the claimant closes instead of the current chain.
+  logic               closes;
+  logic               next_reaches;
+  logic signed [15:0] closing_score;
+  logic               close_valid;
+  logic               emit_pending;     // the anchor at the close stage could have emitted
+  logic signed [15:0] close_score;
+  logic [10:0]        close_count;
+  logic               close_strand;
+  logic [30:0]        close_head_ref;
+  logic [13:0]        close_head_query;
+  logic [9:0]         close_end;
+
+  assign closes = (update_valid && !update_takes && !update_contested) || contest_valid;
+  assign next_reaches = next_score >= signed'({1'b0, min_score});
+  assign closing_score = contest_wins ? claimant_score : next_score;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       emit_pending <= 1'b0;
-      emit <= 1'b0;
+      close_valid <= 1'b0;
     end else begin
-      emit_pending <= update_valid && update_may_emit;
-      emit <= update_valid && !update_takes && next_score >= signed'({1'b0, min_score});
+      emit_pending <= (update_valid && update_may_emit && !update_contested) || contest_valid;
+      close_valid <= closes && (contest_wins ? claimant_reaches : next_reaches);
     end
   end
 
   always_ff @(posedge clk) begin
-    emit_score <= next_score;
-    emit_count <= next_count;
-    emit_strand <= update_strand;
-    emit_head_ref <= update_ref;
-    emit_head_query <= update_query;
-    emit_end_ref <= next_end_ref;
-    emit_end_query <= next_end_query;
+    close_score <= closing_score;
+    close_strand <= update_strand;
+    if (contest_wins) begin
+      close_count <= claimant_count;
+      close_head_ref <= claimant_ref;
+      close_head_query <= claimant_query;
+      close_end <= claimant_end;
+    end else begin
+      close_count <= next_count;
+      close_head_ref <= update_ref;
+      close_head_query <= update_query;
+      close_end <= next_end;
+    end
   end
 
+  // RECORDS
+
+  // A chain record is pushed with its head, and its end follows from the anchor store in the
+  // next cycle.
+  assign close_read = close_valid;
   assign resolve_late = emit_pending;
-  assign push = emit || finish;
+  assign bt_read = fire || close_read;
+  assign bt_half = anchor_half;
+  assign bt_slot = close_read ? close_end : claim_entry[9:0];
+  assign push = close_valid || finish;
   assign push_chain = !finish;
   assign push_id = read_id;
-  assign push_value = finish ? records : emit_score;
-  assign push_count = emit_count;
-  assign push_strand = emit_strand;
+  assign push_value = finish ? records : close_score;
+  assign push_count = close_count;
+  assign push_strand = close_strand;
   assign push_cause = cause;
-  assign push_head_ref = emit_head_ref;
-  assign push_end_ref = emit_end_ref;
-  assign push_head_query = emit_head_query;
-  assign push_end_query = emit_end_query;
+  assign push_head_ref = close_head_ref;
+  assign push_head_query = close_head_query;
+  assign push_end_ref = bt_anchor[44:14];
+  assign push_end_query = bt_anchor[13:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_end <= 1'b0;
+    end else begin
+      push_end <= close_read;
+    end
+  end
 
   // READ CONTROL
 
   always_comb begin
-    pipe_busy = entry_valid || claim_valid_stage || update_valid || emit_pending;
+    pipe_busy = entry_valid || claim_valid || spare_valid || update_valid || contest_valid;
+    pipe_busy = pipe_busy || emit_pending || close_valid || push_end;
     for (int stage = 0; stage < TRACK; stage++) begin
       pipe_busy = pipe_busy || track_valid[stage];
     end
@@ -423,7 +556,7 @@ module sce_part_backtrack (
       end else if (finish) begin
         active <= 1'b0;
       end
-      reserved <= reserved + 4'(issued) - 4'(resolve_early) - 4'(resolve_late);
+      reserved <= reserved + 4'(fire) - 4'(resolve_early) - 4'(resolve_late);
     end
   end
 
@@ -437,7 +570,7 @@ module sce_part_backtrack (
         visit <= visit - 10'd1;
         remaining <= remaining - 11'd1;
       end
-      if (emit) begin
+      if (close_valid) begin
         records <= records + 16'd1;
       end
     end

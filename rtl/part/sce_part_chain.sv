@@ -37,7 +37,7 @@ module sce_part_chain #(
 );
 
   localparam int SLOT = 32 / LANES;
-  localparam int AHEAD = 1 + 8 / SLOT;   // slots from lane issue to preparation
+  localparam int AHEAD = 1 + 8 / SLOT;   // slots from lane issue to the start of the scan
   localparam int STAGES = AHEAD + 2;
 
   // Strand 1 query coordinates enter the gains only as differences, where L + k - 2 cancels.
@@ -57,7 +57,7 @@ module sce_part_chain #(
   } token_t;
 
   logic        token_valid [STAGES];
-  token_t      token [STAGES];    // lanes, then AHEAD slots to preparation, then the scan
+  token_t      token [STAGES];    // lanes, then AHEAD slots to the scan, which ends in cycle 0
   logic        scored_valid;      // the select has just produced f and p of this anchor
   token_t      scored;
   logic [2:0]  phase;
@@ -231,7 +231,7 @@ module sce_part_chain #(
           token_valid[stage] <= token_valid[stage - 1];
         end
       end
-      scored_valid <= run && phase == 3'd3 && token_valid[STAGES - 1];
+      scored_valid <= run && phase == 3'd0 && token_valid[STAGES - 1];
     end
   end
 
@@ -244,7 +244,7 @@ module sce_part_chain #(
         token[stage] <= token[stage - 1];
       end
     end
-    if (run && phase == 3'd3) begin
+    if (run && phase == 3'd0) begin
       scored <= token[STAGES - 1];
     end
   end
@@ -316,20 +316,20 @@ module sce_part_chain #(
   logic        has_pred;
   logic [4:0]  offset;
 
-  sce_part_select u_select (
-    .clk           (clk),
-    .test_mode     (test_mode),
-    .run           (run),
-    .phase         (phase),
-    .prep_valid    (token_valid[AHEAD]),
-    .prep_k        (context_k[token[AHEAD].half]),
-    .final_valid   (token_valid[STAGES - 1]),
-    .final_k       (context_k[token[STAGES - 1].half]),
-    .final_max_skip(context_max_skip[token[STAGES - 1].half]),
-    .candidate     (candidate),
-    .gain          (gain),
-    .has_pred      (has_pred),
-    .offset        (offset)
+  sce_part_select #(
+    .LANES(LANES)
+  ) u_select (
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .run          (run),
+    .phase        (phase),
+    .prep_k       (context_k[token[AHEAD].half]),
+    .prep_max_skip(context_max_skip[token[AHEAD].half]),
+    .final_valid  (token_valid[STAGES - 1]),
+    .candidate    (candidate),
+    .gain         (gain),
+    .has_pred     (has_pred),
+    .offset       (offset)
   );
 
   // SCORE STORE
@@ -364,8 +364,9 @@ module sce_part_chain #(
   logic        push_strand;
   logic [1:0]  push_cause;
   logic [30:0] push_head_ref;
-  logic [30:0] push_end_ref;
   logic [13:0] push_head_query;
+  logic        push_end;
+  logic [30:0] push_end_ref;
   logic [13:0] push_end_query;
   logic [3:0]  queue_room;
   logic        records_pending;
@@ -404,8 +405,9 @@ module sce_part_chain #(
     .push_strand    (push_strand),
     .push_cause     (push_cause),
     .push_head_ref  (push_head_ref),
-    .push_end_ref   (push_end_ref),
     .push_head_query(push_head_query),
+    .push_end       (push_end),
+    .push_end_ref   (push_end_ref),
     .push_end_query (push_end_query)
   );
 
@@ -437,8 +439,9 @@ module sce_part_chain #(
     .push_strand    (push_strand),
     .push_cause     (push_cause),
     .push_head_ref  (push_head_ref),
-    .push_end_ref   (push_end_ref),
     .push_head_query(push_head_query),
+    .push_end       (push_end),
+    .push_end_ref   (push_end_ref),
     .push_end_query (push_end_query),
     .queue_room     (queue_room),
     .pending        (records_pending),
