@@ -87,11 +87,13 @@ error, and the record is not cached. Beats after an error beat on the same acces
 Registers
 ---------
 
-The register block is in ``pclk``. Reads of ``ID`` and of the configuration registers complete in
-the APB domain without waiting. A write to a configuration register and a read of a counter cross to
-the core by the handshake, and PREADY stays low until the core acknowledges (about 6 ``pclk``
-cycles). An access to a core-domain register while the core is in reset completes in the access
-phase with PSLVERR. An address that is not listed reads 0 and completes with PSLVERR.
+The register block is in ``pclk`` and registers the APB inputs, so every access has at least one
+wait state. Reads of ``ID`` and of the configuration registers complete in the APB domain after
+exactly one wait state. A write to a configuration register and a read of a counter cross to the
+core by the handshake, and PREADY stays low until the core acknowledges (about 6 ``pclk`` cycles).
+An access to a core-domain register while the core is in reset completes after one wait state with
+PSLVERR. An access whose setup phase falls inside the synchronized APB reset completes normally
+once the reset ends. An address that is not listed reads 0 and completes with PSLVERR.
 
 =======  ===============  ====  ============  =================================================
 offset   name             type  reset         fields

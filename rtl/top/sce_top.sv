@@ -441,10 +441,16 @@ module sce_top (
       .gated_clk  (request_clk)
     );
 
+    logic [3:0]  request_tag;
+    logic [31:0] request_hash;
+
     always_ff @(posedge request_clk) begin
-      lkq_tag[4*partition +: 4] <= part_lkq_tag[4*partition +: 4];
-      lkq_hash[32*partition +: 32] <= part_lkq_hash[32*partition +: 32];
+      request_tag <= part_lkq_tag[4*partition +: 4];
+      request_hash <= part_lkq_hash[32*partition +: 32];
     end
+
+    assign lkq_tag[4*partition +: 4] = request_tag;
+    assign lkq_hash[32*partition +: 32] = request_hash;
 
     sce_clock_gate u_result_gate (
       .clk        (clk),
@@ -453,13 +459,25 @@ module sce_top (
       .gated_clk  (result_clk)
     );
 
+    logic [3:0]   result_tag;
+    logic [2:0]   result_count;
+    logic [127:0] result_pos;
+    logic         result_last;
+    logic [1:0]   result_status;
+
     always_ff @(posedge result_clk) begin
-      part_lkr_tag[4*partition +: 4] <= lkr_tag[4*partition +: 4];
-      part_lkr_count[3*partition +: 3] <= lkr_count[3*partition +: 3];
-      part_lkr_pos[128*partition +: 128] <= lkr_pos[128*partition +: 128];
-      part_lkr_last[partition] <= lkr_last[partition];
-      part_lkr_status[2*partition +: 2] <= lkr_status[2*partition +: 2];
+      result_tag <= lkr_tag[4*partition +: 4];
+      result_count <= lkr_count[3*partition +: 3];
+      result_pos <= lkr_pos[128*partition +: 128];
+      result_last <= lkr_last[partition];
+      result_status <= lkr_status[2*partition +: 2];
     end
+
+    assign part_lkr_tag[4*partition +: 4] = result_tag;
+    assign part_lkr_count[3*partition +: 3] = result_count;
+    assign part_lkr_pos[128*partition +: 128] = result_pos;
+    assign part_lkr_last[partition] = result_last;
+    assign part_lkr_status[2*partition +: 2] = result_status;
   end
 
   always_ff @(posedge clk) begin

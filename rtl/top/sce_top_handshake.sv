@@ -125,7 +125,8 @@ module sce_top_handshake (
   logic load_seed;
   logic load_chain0;
   logic load_chain1;
-  logic load_layout;
+  logic load_table;
+  logic load_bits;
   logic [9:0]  value_seed;
   logic [25:0] value_chain0;
   logic [28:0] value_chain1;
@@ -139,7 +140,8 @@ module sce_top_handshake (
   assign load_seed = refresh || (write && (request_index == INDEX_SEED));
   assign load_chain0 = refresh || (write && (request_index == INDEX_CHAIN0));
   assign load_chain1 = refresh || (write && (request_index == INDEX_CHAIN1));
-  assign load_layout = refresh || (layout_write && engine_idle);
+  assign load_table = refresh || (layout_write && engine_idle && (request_index == INDEX_TABLE_BASE));
+  assign load_bits = refresh || (layout_write && engine_idle && (request_index == INDEX_BUCKET_BITS));
   assign sweep_starting = layout_write && engine_idle;
 
   // A refresh after a core reset restores every value from the APB registers.
@@ -202,7 +204,7 @@ module sce_top_handshake (
         cfg_k <= clamp(value_seed[4:0]);
         cfg_w <= clamp(value_seed[9:5]);
       end
-      if (load_layout) begin
+      if (load_bits) begin
         bucket_bits <= value_bucket_bits;
       end
     end
@@ -228,7 +230,7 @@ module sce_top_handshake (
 
   sce_clock_gate u_table_gate (
     .clk        (clk),
-    .enable     (load_layout || !rst_n),
+    .enable     (load_table || !rst_n),
     .test_enable(test_mode),
     .gated_clk  (table_clk)
   );

@@ -96,7 +96,22 @@ module sce_top_regs (
   logic local_error;
   logic [31:0] local_data;
 
-  assign start = select && !enable;
+  // An access whose setup phase fell inside the synchronized APB reset is
+  // first seen in its access phase, so an access phase counts as a start
+  // until a start has been taken for the current selection.
+  logic started;
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+    end else if (start) begin
+      started <= 1'b1;
+    end else if (!select) begin
+      started <= 1'b0;
+    end
+  end
+
+  assign start = select && (!enable || !started);
 
   always_comb begin
     core_register = 1'b0;
