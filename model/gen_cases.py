@@ -187,7 +187,21 @@ def part_diagonal_tie(rng):
     reverse = random_bases(rng, 70)
     y = lambda q: len(reverse) + config['k'] - 2 - q
     fixed_hits(index, reverse, config, {60 - 5 * t: (1, 9000 + y(60 - 5 * t)) for t in range(6)})
-    return {'index': index, 'reads': [(forward, config), (reverse, config)]}
+
+    # Two chains share the anchors at 20 to 30. The branch one base off the
+    # diagonal claims the shared part first in backtracking and loses it to
+    # the longer branch, so the claimant closes by takeover with a record.
+    converging = random_bases(rng, 100)
+    wanted = {q: [(0, 7000 + q)] for q in range(20, 95, 5)}
+    for q in range(35, 65, 5):
+        wanted[q].append((0, 7005 + q))
+    found = model.minimizers(converging, config['k'], config['w'])
+    for q, h, strand_m in found:
+        if q in wanted:
+            index[model.bucket(h, BUCKET_BITS)] = {
+                'positions': [index_position(strand_m, *hit) for hit in wanted[q]]}
+    assert set(wanted) <= {q for q, h, strand in found}
+    return {'index': index, 'reads': [(forward, config), (reverse, config), (converging, config)]}
 
 
 def part_skip_break(rng):
@@ -365,8 +379,9 @@ def write_part_index(folder, index):
 
 def part_checks(name, results):
     if name == 'diagonal_tie':
-        for read_id, bases, config, result in results:
+        for read_id, bases, config, result in results[:2]:
             assert [item['count'] for item in result['chains']] == [6]
+        assert [item['count'] for item in results[2][3]['chains']] == [6, 15]
     if name == 'skip_break':
         assert [(item['score'], item['count']) for item in results[0][3]['chains']] == [(51, 6), (60, 4)]
         assert [(item['score'], item['count']) for item in results[1][3]['chains']] == [(55, 5), (62, 5)]
