@@ -1,0 +1,21 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at the slow corner (SS, LVT first) with
+5% derate and 33 ps setup uncertainty, before the clock tree. Area is standard-cell area without
+macros. Stages not reached are marked with a dash.
+
+=====  ==========================  ===============  ========  =========  ======  ========  =====  ============
+run    design                      stage            WNS (ps)  TNS (ns)   hold    overflow  DRC    cells / area
+=====  ==========================  ===============  ========  =========  ======  ========  =====  ============
+P1     partition, 8 lanes          placement        -15.7     n/a        --      --        --     127,432
+P2     partition, 4 lanes (a)      placement        -323.6    -323.7     --      --        --     101,373
+P3     partition, 4 lanes          placement        +5.2      0.0        --      --        --     76,642 / 17,433 um2
+T1     top, partitions as views    placement        see T1    see T1     --      --        --     see T1
+=====  ==========================  ===============  ========  =========  ======  ========  =====  ============
+
+(a) with an unfinished version of the run merge in the tree.
+
+Records:
+
+* :doc:`p1_first_synthesis` (P1 to P3)
