@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, by reading and arithmetic, in
 three directions: ordinary operation, limits and errors and mode changes, and budgets. A second
-review of the plan added four cases (S1 to S4). Each row gives the failing case, its severity, the
+review of the plan added four cases (S1 to S4), and the change of ``LANES`` after the first
+synthesis was reviewed the same way (A1). Each row gives the failing case, its severity, the
 fix now in the specification and the test or run that covers it. A run named as pending is not
 built yet and is listed in ``signoff/pending``.
 
@@ -93,8 +94,8 @@ built yet and is listed in ``signoff/pending``.
      - The newest add and compare alone in a cycle reads as 5 cycles an anchor, and evaluating the
        newest last sends ties to an older predecessor.
      - moderate
-     - Older candidates computed in the previous slot, newest in the first cycle, ties to the
-       newest.
+     - Older candidates computed in the previous slot, the scan taken newest first with ties to
+       the newest.
      - Partition runs ``diagonal_tie`` and ``skip_break``, and the model's unit tests.
    * - R13
      - One reference position hit from query positions 1,200 and 1,203; a later anchor ties
@@ -132,3 +133,11 @@ built yet and is listed in ``signoff/pending``.
      - Credit flow control on ``seq_``, ``lkq_`` and ``chn_`` with 4-entry receive queues and 4
        credits after reset. ``lkr_`` needs none.
      - Both benches check the credit rule in every cycle, and partition run ``backpressure``.
+   * - A1
+     - At 8 lanes the parallel skip prefix over 31 candidates and a 32 x 32 merge order matrix
+       gave 127,432 partition cells against a ceiling of 52,000 (78,000 in the size check).
+     - serious
+     - ``LANES`` is 4. The select scans four candidates a cycle over the 8-cycle slot and the merge
+       five heads a cycle, which gives 70,984 logic cells. The engine's bound becomes 500 anchors
+       per 1,000 cycles, which the goal scales to 8 lanes.
+     - Run P3 in ``runs/``, and top run ``workload`` (479 at 4 lanes, 958 scaled).
