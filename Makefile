@@ -1,0 +1,121 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD := build/flow
+SHELL := /bin/bash
+
+PART_RTL ?= rtl/part
+TOP_RTL ?= rtl/top
+
+OPENROAD := QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 8
+include flow/dont_use.mk
+
+COMMON_TCL := flow/scripts/common.tcl
+PART_SDC := constraints/sce_part.sdc constraints/common.sdc
+TOP_SDC := constraints/sce_top.sdc constraints/common.sdc
+PART_SOURCES = $(sort $(wildcard rtl/common/*.sv $(PART_RTL)/*.sv))
+TOP_SOURCES = $(PART_SOURCES) $(sort $(wildcard $(TOP_RTL)/*.sv))
+PART_VIEWS := $(BUILD)/sce_part/sce_part.lef $(BUILD)/sce_part/sce_part_slow.lib \
+              $(BUILD)/sce_part/sce_part_typical.lib $(BUILD)/sce_part/sce_part_fast.lib
+
+# stage OUTPUT, INPUTS, COMMAND: runs COMMAND unless the inputs' contents
+# are those of the last successful run.
+define stage
+	@if scripts/stage.sh fresh $(1) $(2); then :; else \
+	  echo "$(notdir $(1)): running"; start=$$(date +%s); \
+	  ( $(3) ) > $(basename $(1)).log 2>&1 || { tail -n 25 $(basename $(1)).log; echo "$(notdir $(1)): failed"; exit 1; }; \
+	  scripts/stage.sh record $(1) $(2); \
+	  echo "$(notdir $(1)): done in $$(( $$(date +%s) - start )) s"; fi
+endef
+
+# synthesis LEVEL: the ORFS synthesis step alone, from a clean start.
+define synthesis
+mkdir -p $(BUILD)/$(1)/orfs && \
+$(MAKE) --no-print-directory -C $(BUILD)/$(1) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(ROOT)/$(BUILD)/$(1)/orfs \
+  NUM_CORES=8 "DONT_USE_CELLS=$(DONT_USE)" PART_RTL=$(abspath $(PART_RTL)) TOP_RTL=$(abspath $(TOP_RTL)) \
+  clean_synth $(ROOT)/$(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v && \
+cp $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $(BUILD)/$(1)/synth.v
+endef
+
+.PHONY: synth-part synth-top floorplan-part floorplan-top pdn-part pdn-top \
+        global-place-part global-place-top place-part place-top abstract-part \
+        report-part report-top ci-flow check-floorplan-part check-floorplan-top
+
+# PARTITION
+synth-part:
+	$(call stage,$(BUILD)/sce_part/synth.v,$(PART_SOURCES) flow/sce_part/config.mk flow/dont_use.mk,\
+	  $(call synthesis,sce_part))
+
+floorplan-part: synth-part
+	$(call stage,$(BUILD)/sce_part/floorplan.odb,$(BUILD)/sce_part/synth.v $(COMMON_TCL) \
+	  flow/scripts/floorplan.tcl flow/scripts/scan.tcl flow/sce_part/settings.tcl flow/sce_part/floorplan.tcl,\
+	  SCE_LEVEL=sce_part $(OPENROAD) flow/scripts/floorplan.tcl)
+
+pdn-part: floorplan-part
+	$(call stage,$(BUILD)/sce_part/pdn.odb,$(BUILD)/sce_part/floorplan.odb $(COMMON_TCL) $(PART_SDC) \
+	  flow/scripts/pdn.tcl flow/sce_part/settings.tcl flow/sce_part/pdn.tcl,\
+	  SCE_LEVEL=sce_part $(OPENROAD) flow/scripts/pdn.tcl)
+
+global-place-part: pdn-part
+	$(call stage,$(BUILD)/sce_part/global_place.odb,$(BUILD)/sce_part/pdn.odb $(COMMON_TCL) $(PART_SDC) \
+	  flow/scripts/global_place.tcl flow/scripts/scan.tcl flow/sce_part/settings.tcl flow/sce_part/floorplan.tcl,\
+	  SCE_LEVEL=sce_part $(OPENROAD) flow/scripts/global_place.tcl)
+
+place-part: global-place-part
+	$(call stage,$(BUILD)/sce_part/place.odb,$(BUILD)/sce_part/global_place.odb $(COMMON_TCL) $(PART_SDC) \
+	  flow/scripts/place.tcl flow/sce_part/settings.tcl,\
+	  SCE_LEVEL=sce_part $(OPENROAD) flow/scripts/place.tcl)
+
+abstract-part: place-part
+	$(call stage,$(BUILD)/sce_part/sce_part.lef,$(BUILD)/sce_part/place.odb $(COMMON_TCL) $(PART_SDC) \
+	  flow/scripts/abstract.tcl flow/sce_part/settings.tcl,\
+	  for corner in slow typical fast; do \
+	    SCE_LEVEL=sce_part SCE_CORNER=$$corner $(OPENROAD) flow/scripts/abstract.tcl || exit 1; done)
+
+report-part: place-part
+	$(call stage,$(BUILD)/sce_part/place_timing.rpt,$(BUILD)/sce_part/place.odb $(COMMON_TCL) $(PART_SDC) \
+	  flow/scripts/report.tcl flow/sce_part/settings.tcl,\
+	  SIGNOFF_MODE=func SCE_LEVEL=sce_part SCE_STAGE=place $(OPENROAD) flow/scripts/report.tcl)
+
+check-floorplan-part: place-part
+	SCE_LEVEL=sce_part SCE_STAGE=place $(OPENROAD) scripts/check_floorplan.tcl
+
+# TOP
+synth-top:
+	$(call stage,$(BUILD)/sce_top/synth.v,$(TOP_SOURCES) flow/sce_top/config.mk flow/sce_top/canonicalize.tcl flow/dont_use.mk,\
+	  $(call synthesis,sce_top))
+
+floorplan-top: synth-top abstract-part
+	$(call stage,$(BUILD)/sce_top/floorplan.odb,$(BUILD)/sce_top/synth.v $(PART_VIEWS) $(COMMON_TCL) \
+	  flow/scripts/floorplan.tcl flow/scripts/scan.tcl flow/sce_top/settings.tcl flow/sce_top/floorplan.tcl,\
+	  SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/floorplan.tcl)
+
+pdn-top: floorplan-top
+	$(call stage,$(BUILD)/sce_top/pdn.odb,$(BUILD)/sce_top/floorplan.odb $(PART_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
+	  flow/scripts/pdn.tcl flow/sce_top/settings.tcl flow/sce_top/pdn.tcl,\
+	  SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/pdn.tcl)
+
+global-place-top: pdn-top
+	$(call stage,$(BUILD)/sce_top/global_place.odb,$(BUILD)/sce_top/pdn.odb $(PART_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
+	  flow/scripts/global_place.tcl flow/scripts/scan.tcl flow/sce_top/settings.tcl flow/sce_top/floorplan.tcl,\
+	  SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/global_place.tcl)
+
+place-top: global-place-top
+	$(call stage,$(BUILD)/sce_top/place.odb,$(BUILD)/sce_top/global_place.odb $(PART_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
+	  flow/scripts/place.tcl flow/sce_top/settings.tcl,\
+	  SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/place.tcl)
+
+report-top: place-top
+	$(call stage,$(BUILD)/sce_top/place_timing.rpt,$(BUILD)/sce_top/place.odb $(PART_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
+	  flow/scripts/report.tcl flow/sce_top/settings.tcl,\
+	  SIGNOFF_MODE=func SCE_LEVEL=sce_top SCE_STAGE=place $(OPENROAD) flow/scripts/report.tcl)
+
+check-floorplan-top: place-top
+	SCE_LEVEL=sce_top SCE_STAGE=place $(OPENROAD) scripts/check_floorplan.tcl
+
+# CI
+# The partition through global placement, held to its constraints, its
+# placement and its supply grid.
+ci-flow: global-place-part
+	for mode in flow func shift; do \
+	  SIGNOFF_MODE=$$mode SCE_LEVEL=sce_part SCE_STAGE=global_place \
+	    $(OPENROAD) flow/scripts/check_stage.tcl || exit 1; done

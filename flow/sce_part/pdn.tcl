@@ -1,0 +1,13 @@
+# CORE GRID
+define_pdn_grid -name core -voltage_domains CORE -pins {M5}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 \
+  -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# SRAMS
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters \
+  -halo [list $halo $halo $halo $halo]
+add_pdn_connect -grid sram -layers {M4 M5}

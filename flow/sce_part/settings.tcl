@@ -1,0 +1,21 @@
+set vt_flavours {L}
+set macro_masters {fakeram_256x128 fakeram7_256x32}
+
+# FLOORPLAN
+set utilization 0.53
+set aspect [expr {163.5 / 122.7}]
+set growth 0.04
+set core_margin_x 0.864
+set core_margin_y 1.08
+set halo 2.16
+set logic_strip 18.0
+set pin_band 36.0
+set pin_layers {M4}
+set max_layer M5
+set utilization_tolerance 0.03
+
+# SCAN
+set scan_ports {clk {0 1 2 3}}
+
+# PLACEMENT
+set place_density 0.62

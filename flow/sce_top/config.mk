@@ -1,0 +1,31 @@
+SCE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+PART_RTL ?= $(SCE_ROOT)/rtl/part
+TOP_RTL ?= $(SCE_ROOT)/rtl/top
+
+export DESIGN_NAME = sce_top
+export PLATFORM = asap7
+
+# The partition's sources only declare its ports here: it is kept as a black box.
+export VERILOG_FILES = $(sort $(wildcard $(SCE_ROOT)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(PART_RTL)/*.sv)) \
+                       $(sort $(wildcard $(TOP_RTL)/*.sv))
+export SYNTH_BLACKBOXES = sce_part
+export SYNTH_CANONICALIZE_TCL = $(SCE_ROOT)/flow/sce_top/canonicalize.tcl
+export SDC_FILE = $(SCE_ROOT)/constraints/sce_top.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_HOME)/asap7/lef/fakeram7_256x256.lef \
+                         $(PLATFORM_HOME)/asap7/lef/fakeram7_2048x39.lef
+# The partition's SRAM views only declare the macros that its sources name.
+export ADDITIONAL_LIBS = $(PLATFORM_HOME)/asap7/lib/NLDM/fakeram7_256x256.lib \
+                         $(PLATFORM_HOME)/asap7/lib/NLDM/fakeram7_2048x39.lib \
+                         $(PLATFORM_HOME)/asap7/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_HOME)/asap7/lib/NLDM/fakeram7_256x32.lib
+
+# SYNTHESIS
+export CORNER = WC
+export ASAP7_USE_VT = LVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE :=
+export ABC_CLOCK_PERIOD_IN_PS = 1111

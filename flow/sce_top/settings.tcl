@@ -1,0 +1,24 @@
+set vt_flavours {L}
+set macro_masters {fakeram7_256x256 fakeram7_2048x39}
+set hard_blocks {sce_part}
+
+# FLOORPLAN
+set utilization 0.52
+set aspect 1.5
+set growth 0.04
+set core_margin_x 0.864
+set core_margin_y 1.08
+set halo 2.16
+set partition_channel 10.0
+set band_minimum 15.0
+set index_span 60.0
+set spine_strip 10.0
+set pin_layers {M4 M5 M6 M7}
+set max_layer M7
+set utilization_tolerance 0.03
+
+# SCAN
+set scan_ports {clk {16 17 18 19} pclk {20}}
+
+# PLACEMENT
+set place_density 0.60

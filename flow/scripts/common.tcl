@@ -1,0 +1,108 @@
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+set level $::env(SCE_LEVEL)
+set build [file join $root build flow $level]
+set platform [file join $::env(FLOW_HOME) platforms asap7]
+source [file join $root flow $level settings.tcl]
+
+set_thread_count 8
+# The flow times the functional mode with the scan ports free, so that
+# the scan enable is buffered and shift paths are repaired with the rest.
+if {![info exists ::SIGNOFF_MODE]} {
+  set ::SIGNOFF_MODE [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "flow"}]
+}
+
+# LIBRARIES
+set corner_tags {slow SS fast FF typical TT}
+set corner_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+
+proc liberty_files {corner} {
+  global platform vt_flavours macro_masters corner_tags corner_dates build
+  set tag [dict get $corner_tags $corner]
+  set files {}
+  foreach vt $vt_flavours {
+    dict for {group date} $corner_dates {
+      set name asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_$date.lib
+      if {$group ne "SEQ"} { append name .gz }
+      lappend files [file join $platform lib NLDM $name]
+    }
+  }
+  # The port driver of the constraints is an RVT buffer, which the netlist never uses.
+  lappend files [file join $platform lib NLDM asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz]
+  foreach master $macro_masters {
+    lappend files [file join $platform lib NLDM $master.lib]
+  }
+  foreach block [block_masters] {
+    lappend files [file join $::root build flow $block ${block}_$corner.lib]
+  }
+  return $files
+}
+
+proc lef_files {} {
+  global platform vt_flavours macro_masters
+  set files [list [file join $platform lef asap7_tech_1x_201209.lef]]
+  foreach vt $vt_flavours {
+    lappend files [file join $platform lef asap7sc7p5t_28_${vt}_1x_220121a.lef]
+  }
+  foreach master $macro_masters {
+    lappend files [file join $platform lef $master.lef]
+  }
+  foreach block [block_masters] {
+    lappend files [file join $::root build flow $block $block.lef]
+  }
+  return $files
+}
+
+proc block_masters {} {
+  if {[info exists ::hard_blocks]} { return $::hard_blocks }
+  return {}
+}
+
+proc read_libraries {corner} {
+  source [file join $::platform liberty_suppressions.tcl]
+  suppress_message ORD 2056
+  foreach file [liberty_files $corner] { read_liberty $file }
+}
+
+proc set_cell_rules {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R}
+}
+
+proc read_constraints {} {
+  global root level
+  read_sdc [file join $root constraints $level.sdc]
+}
+
+proc load_stage {stage {corner slow}} {
+  global build platform
+  read_libraries $corner
+  read_db [file join $build $stage.odb]
+  read_constraints
+  source [file join $platform setRC.tcl]
+  set_cell_rules
+}
+
+proc save_stage {stage} {
+  global build
+  write_db [file join $build $stage.odb]
+}
+
+proc macros {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend found $inst }
+  }
+  return $found
+}
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [macros] {
+    if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
+  }
+  return [lsort -command compare_names $found]
+}
+
+proc compare_names {a b} { string compare [$a getName] [$b getName] }
+
+proc um {value} { ord::microns_to_dbu $value }
+proc dbu {value} { ord::dbu_to_microns $value }

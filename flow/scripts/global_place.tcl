@@ -1,0 +1,17 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join $root flow scripts scan.tcl]
+source [file join $root flow $level floorplan.tcl]
+load_stage pdn
+
+# GLOBAL PLACEMENT
+# ABC leaves long buffer chains on high fanout nets. They are removed here so
+# that repair_design buffers those nets afresh from the placed loads.
+remove_buffers
+global_placement -skip_io -density $place_density
+place_ports
+global_placement -density $place_density
+
+# SCAN CHAINS
+stitch_scan_chains $scan_ports [file join $build scan_chains.txt]
+
+save_stage global_place

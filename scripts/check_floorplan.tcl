@@ -1,0 +1,259 @@
+source [file join [file dirname [info script]] .. flow scripts common.tcl]
+set stage [expr {[info exists ::env(SCE_STAGE)] ? $::env(SCE_STAGE) : "place"}]
+set database [expr {[info exists ::env(SCE_DB)] ? $::env(SCE_DB) : [file join $build $stage.odb]}]
+read_db $database
+if {$level eq "sce_top"} { source [file join $root flow sce_top floorplan.tcl] }
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set failures {}
+proc fail {message} { lappend ::failures $message }
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set partitions [macros_of sce_part]
+
+# UTILIZATION
+# Standard cells (taps and buffers included) and macros over the core less
+# the partitions placed in it.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[dbu [$master getWidth]] * [dbu [$master getHeight]]}]
+  if {[$master getName] eq "sce_part"} continue
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set free_area [expr {[dbu [$core dx]] * [dbu [$core dy]]}]
+foreach inst $partitions {
+  set free_area [expr {$free_area - [dbu [[$inst getBBox] getDX]] * [dbu [[$inst getBBox] getDY]]}]
+}
+set measured [expr {($cell_area + $macro_area) / $free_area}]
+puts [format "utilization %.3f (target %.2f, tolerance %.2f)" $measured $utilization $utilization_tolerance]
+if {abs($measured - $utilization) > $utilization_tolerance} {
+  fail [format "utilization %.3f is not within %.2f of %.2f" $measured $utilization_tolerance $utilization]
+}
+
+# HALOS
+# No row and no standard cell may come within the halo of a macro.
+set keep [um [expr {$halo - 0.01}]]
+set all_macros [macros]
+foreach inst $all_macros {
+  set box [$inst getBBox]
+  set xl [expr {[$box xMin] - $keep}]
+  set yl [expr {[$box yMin] - $keep}]
+  set xh [expr {[$box xMax] + $keep}]
+  set yh [expr {[$box yMax] + $keep}]
+  foreach row [$block getRows] {
+    set area [$row getBBox]
+    if {[$area xMin] < $xh && [$area xMax] > $xl && [$area yMin] < $yh && [$area yMax] > $yl} {
+      fail "row [$row getName] lies within the halo of [$inst getName]"
+      break
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set area [$inst getBBox]
+  foreach macro $all_macros {
+    set box [$macro getBBox]
+    if {[$area xMin] < [$box xMax] + $keep && [$area xMax] > [$box xMin] - $keep &&
+        [$area yMin] < [$box yMax] + $keep && [$area yMax] > [$box yMin] - $keep} {
+      fail "[$inst getName] lies within the halo of [$macro getName]"
+    }
+  }
+}
+
+# PINS
+proc pin_box {port} {
+  set pins [$port getBPins]
+  if {![llength $pins]} { return {} }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$box getTechLayer] getName]]
+}
+
+proc edge_of {box} {
+  global die
+  lassign $box xl yl xh yh
+  if {$xh == [$die xMax]} { return right }
+  if {$xl == [$die xMin]} { return left }
+  if {$yh == [$die yMax]} { return top }
+  if {$yl == [$die yMin]} { return bottom }
+  return inside
+}
+
+proc check_pin {port edge low high} {
+  set box [pin_box $port]
+  if {$box eq ""} { fail "[$port getName] is not placed"; return }
+  lassign $box xl yl xh yh layer
+  set side [edge_of $box]
+  set position [expr {$side in {left right} ? ($yl + $yh) / 2 : ($xl + $xh) / 2}]
+  if {$side ne $edge || $position < [um $low] || $position > [um $high]} {
+    fail [format "%s is on the %s edge at %.2f um, not on the %s edge within %.1f to %.1f um" \
+      [$port getName] $side [dbu $position] $edge $low $high]
+  }
+}
+
+set die_width [dbu [$die xMax]]
+set die_height [dbu [$die yMax]]
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {[$port getSigType] in {POWER GROUND}} continue
+  if {$level eq "sce_part"} {
+    if {$name eq "clk"} {
+      set middle [expr {$die_height - $pin_band / 2}]
+      check_pin $port right [expr {$middle - 1.0}] [expr {$middle + 1.0}]
+    } else {
+      check_pin $port right [expr {$die_height - $pin_band}] $die_height
+    }
+    continue
+  }
+  lassign [spine] spine_left spine_right
+  set north [expr {[dbu [$core yMin]] + 2 * [lindex [partition_size] 1] + $partition_channel}]
+  switch -glob $name {
+    s_read_* - m_chain_* { check_pin $port bottom $spine_left $spine_right }
+    m_idx_* { check_pin $port top [expr {$die_width - $index_span}] $die_width }
+    apb_* - pclk - presetn { check_pin $port left $north $die_height }
+    clk { check_pin $port right $north $die_height }
+    default { check_pin $port top $spine_left [expr {($spine_left + $spine_right) / 2}] }
+  }
+}
+
+# LAYERS
+# Signal pins stay on the level's pin layers, and supply wires at or below
+# the top routing layer, the top's own grid excepted, which goes on to M9.
+set top_number [[$tech findLayer $max_layer] getRoutingLevel]
+foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} continue
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni $pin_layers} { fail "[$port getName] has a pin on $layer" }
+    }
+  }
+}
+set supply_top [expr {$level eq "sce_part" ? $top_number : [[$tech findLayer M9] getRoutingLevel]}]
+foreach net [$block getNets] {
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} continue
+      set layer [$box getTechLayer]
+      if {[$layer getRoutingLevel] > $supply_top} {
+        fail "[$net getName] has supply wiring on [$layer getName]"
+        break
+      }
+    }
+  }
+  foreach wire [list [$net getWire]] {
+    if {$wire eq "NULL"} continue
+    foreach shape [$wire getShapes] {
+      if {[[$shape getTechLayer] getRoutingLevel] > $top_number} {
+        fail "[$net getName] is routed above $max_layer"
+        break
+      }
+    }
+  }
+}
+
+# MACRO ORIENTATION
+if {$level eq "sce_part"} {
+  set pairs [concat [macros_of fakeram_256x128] [macros_of fakeram7_256x32]]
+  foreach {west east} $pairs {
+    if {[$west getOrient] ne "R0" || [$east getOrient] ne "MY"} {
+      fail "[$west getName] and [$east getName] stand [$west getOrient] and [$east getOrient], not R0 and MY"
+    }
+    if {[[$west getBBox] xMax] != [[$east getBBox] xMin] || [[$west getBBox] yMin] != [[$east getBBox] yMin]} {
+      fail "[$west getName] and [$east getName] do not stand back to back"
+    }
+  }
+} else {
+  lassign [spine] spine_left spine_right
+  foreach inst $partitions {
+    set west [expr {[dbu [[$inst getBBox] xMax]] <= $spine_left + 0.01}]
+    set expected [expr {$west ? "R0" : "MY"}]
+    if {[$inst getOrient] ne $expected} {
+      fail "[$inst getName] stands [$inst getOrient] in the [expr {$west ? "west" : "east"}] column"
+    }
+  }
+  foreach master {fakeram7_256x256 fakeram7_2048x39} {
+    lassign [macros_of $master] west east
+    if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
+      fail "$master pair stands [$west getOrient] and [$east getOrient], not MY and R0 facing each other"
+    }
+  }
+}
+
+# SCAN CHAINS
+# Repair may have put buffers into a chain, so both searches pass through them.
+proc scan_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      set out [[$inst getFirstOutput] getNet]
+      if {$out ne "NULL"} {
+        set found [scan_load $out]
+        if {$found ne "NULL"} { return $found }
+      }
+    }
+  }
+  return NULL
+}
+
+proc reaches_port {net name} {
+  foreach port [$net getBTerms] { if {[$port getName] eq $name} { return 1 } }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      set out [[$inst getFirstOutput] getNet]
+      if {$out ne "NULL" && [reaches_port $out $name]} { return 1 }
+    }
+  }
+  return 0
+}
+
+set chained {}
+set chains 0
+dict for {clock bits} $scan_ports {
+  foreach bit $bits {
+    set port [$block findBTerm scan_in\[$bit\]]
+    set net [$port getNet]
+    set last NULL
+    set length 0
+    while {$net ne "NULL"} {
+      set inst [scan_load $net]
+      if {$inst eq "NULL"} break
+      if {[dict exists $chained $inst]} { fail "[$inst getName] is on two chains"; break }
+      dict set chained $inst $bit
+      set last $inst
+      incr length
+      set net [[$inst findITerm QN] getNet]
+    }
+    if {$last eq "NULL" || ![reaches_port $net scan_out\[$bit\]]} {
+      fail "chain $bit does not run from scan_in\[$bit\] to scan_out\[$bit\]"
+      continue
+    }
+    if {[regexp {(^|\.)stage1\$} [$last getName]]} { fail "chain $bit ends on the first stage [$last getName]" }
+    incr chains
+    puts "chain $bit ($clock): $length flops"
+  }
+}
+set expected [llength [concat {*}[dict values $scan_ports]]]
+if {$chains != $expected} { fail "$chains scan chains, not $expected" }
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] &&
+      ![string match ICG* [[$inst getMaster] getName]] && ![dict exists $chained $inst]} {
+    fail "[$inst getName] is on no scan chain"
+  }
+}
+
+foreach failure $failures { puts "FAIL $failure" }
+if {[llength $failures]} { error "[llength $failures] floorplan check(s) failed on $database" }
+puts "PASS floorplan of $level ($database)"
