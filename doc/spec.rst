@@ -345,7 +345,10 @@ mirrored about the y axis, east column R0), a spine between the columns and a ba
 edge.
 
 * The partition's pins all lie on its east edge (R0), which faces the spine in all four placements,
-  within the upper 36 um of that edge. The clock pin sits at mid-height of that band.
+  within the upper 36 um of that edge. The clock pin sits at mid-height of that band. With the pins
+  on the east edge, the west column stands R0 and the east column is mirrored (MY). The first plan
+  had the pins on the west edge and the mirror on the west column, and MY keeps the rows and rails
+  aligned either way.
 * The spine holds the two staging macros side by side at its south end next to the stream pins, and
   the two cache banks side by side above them, with the lookup, dispatch and chain merge logic beside
   the banks. The ``s_read_`` and ``m_chain_`` pins are on the south edge within the spine.

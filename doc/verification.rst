@@ -221,7 +221,7 @@ quantity                             min     mean    max
 read length (bases)                  1,721   1,944   2,100
 minimizers (lookups) per read        312     350     379
 anchors per read                     924     1,004   1,024
-chain records per read               7       10      16
+chain records per read               2       7       13
 ===================================  ======  ======  ======
 
 Over the 16 reads there are 16,059 anchors and 5,603 lookups, of which 218 need a rest access.
@@ -231,7 +231,32 @@ The mean stays below three because w = 10 gives about 0.18 minimizers a base, so
 than about 1,880 bases would pass 1,024 anchors at three hits each. We cap those reads at 1,024
 anchors rather than shorten them.
 
-Note that a random anchor that links onto the diagonal with a large gap penalty is visited first
-in backtracking and can claim the earlier part of the diagonal chain, which then closes at the
-random anchor. This is the specified behaviour, and it is why a workload read gives 7 to 16 chain
-records instead of one or two.
+Since backtracking gives a contested claim to the chain of higher score, the diagonal chain of a
+read leaves as one record, and the other records come from short chains of nearby random hits that
+pass ``MIN_SCORE``.
+
+Mutants
+-------
+
+The sign-off draw catches 26 of 30 mutants over all modules of the partition and passes the
+control bar, and passes both bars at the top (run of commit ``345626e``). The survivors are listed
+here, each with the test that would catch it. None has that test yet.
+
+=====================================================  ==============================================
+survivor                                               test that would catch it
+=====================================================  ==============================================
+partition lane group 6, candidate 3 stuck at 0         a read whose best predecessors lie 25 to 28
+                                                       anchors back, with noise anchors between
+partition overflow test not qualified by a beat        a read at exactly 1,024 anchors whose last
+                                                       lookup's final beat comes late
+partition select ``start_room`` bit 0                  skip-break reads at ``MAX_SKIP`` 0, 1 and 3
+partition select operand 3, score bit 8                chains with scores crossing 256 in that lane
+partition backtrack read of macro bit 1 (control)      a read whose backtracking reads cross halves
+partition run former compare stuck (control)           a group of 32 anchors landing in reverse order
+partition select position bit 2 (control)              as for the skip-break reads above
+partition builder idle (control)                       a read closing while a packed word is pending
+top lookup result count bit 0                          a partition bench that checks ``lkr_count``
+                                                       beats of empty final beats
+top dispatcher quiet test of stream 3                  a layout write right after a read to
+                                                       partition 3 ends
+=====================================================  ==============================================

@@ -11,7 +11,7 @@ run    design                      stage            WNS (ps)  TNS (ns)   hold   
 P1     partition, 8 lanes          placement        -15.7     n/a        --      --        --     127,432
 P2     partition, 4 lanes (a)      placement        -323.6    -323.7     --      --        --     101,373
 P3     partition, 4 lanes          placement        +5.2      0.0        --      --        --     76,642 / 17,433 um2
-T1     top, partitions as views    placement        see T1    see T1     --      --        --     see T1
+T1     top, partitions as views    placement        +20.1     0.0        --      --        --     47,061 / 7,105 um2
 =====  ==========================  ===============  ========  =========  ======  ========  =====  ============
 
 (a) with an unfinished version of the run merge in the tree.
@@ -19,3 +19,4 @@ T1     top, partitions as views    placement        see T1    see T1     --     
 Records:
 
 * :doc:`p1_first_synthesis` (P1 to P3)
+* :doc:`t1_top_placement` (T1)
