@@ -121,3 +121,17 @@ ci-flow: global-place-part
 	for mode in flow func shift; do \
 	  SIGNOFF_MODE=$$mode SCE_LEVEL=sce_part SCE_STAGE=global_place \
 	    $(OPENROAD) flow/scripts/check_stage.tcl || exit 1; done
+
+# PROTOCOL MODELS
+# Both Murphi models, outside CI. Each must end in under five minutes.
+MODELS := lookup_messages cache_pipeline
+
+model:
+	mkdir -p $(BUILD)/model
+	for name in $(MODELS); do \
+	  rumur --threads 2 $$( [ $$name = cache_pipeline ] && echo --pack-state off ) \
+	    -o $(BUILD)/model/$$name.c protocol/$$name.m || exit 1; \
+	  cc -O2 -mcx16 -o $(BUILD)/model/$$name $(BUILD)/model/$$name.c -lpthread || exit 1; \
+	  timeout 300 $(BUILD)/model/$$name || exit 1; done
+
+.PHONY: model

@@ -18,4 +18,5 @@ set utilization_tolerance 0.03
 set scan_ports {clk {0 1 2 3}}
 
 # PLACEMENT
+set remove_synthesis_buffers 1
 set place_density 0.62

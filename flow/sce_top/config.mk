@@ -5,7 +5,7 @@ TOP_RTL ?= $(SCE_ROOT)/rtl/top
 export DESIGN_NAME = sce_top
 export PLATFORM = asap7
 
-# The partition's sources only declare its ports here: it is kept as a black box.
+# The partition's sources only declare its ports here, since it stays a black box.
 export VERILOG_FILES = $(sort $(wildcard $(SCE_ROOT)/rtl/common/*.sv)) \
                        $(sort $(wildcard $(PART_RTL)/*.sv)) \
                        $(sort $(wildcard $(TOP_RTL)/*.sv))

@@ -42,8 +42,9 @@ proc place_macros {} {
   # R0 with its pins on the east edge, the east column is mirrored.
   set north [expr {$bottom + $part_height + $partition_channel}]
   set east [expr {$spine_right}]
+  # u_part0 to u_part3 stand northwest, northeast, southwest and southeast.
   foreach inst [macros_of sce_part] location [list \
-      [list $left $bottom] [list $east $bottom] [list $left $north] [list $east $north]] \
+      [list $left $north] [list $east $north] [list $left $bottom] [list $east $bottom]] \
       orient {R0 MY R0 MY} {
     place_macro -macro_name [$inst getName] -location $location -orientation $orient
   }

@@ -21,4 +21,7 @@ set utilization_tolerance 0.03
 set scan_ports {clk {16 17 18 19} pclk {20}}
 
 # PLACEMENT
+# Without the synthesis buffers, repair puts repeaters over the partitions,
+# where the legalizer finds no row within reach.
+set remove_synthesis_buffers 0
 set place_density 0.60

@@ -6,7 +6,7 @@ load_stage pdn
 # GLOBAL PLACEMENT
 # ABC leaves long buffer chains on high fanout nets. They are removed here so
 # that repair_design buffers those nets afresh from the placed loads.
-remove_buffers
+if {$remove_synthesis_buffers} { remove_buffers }
 global_placement -skip_io -density $place_density
 place_ports
 global_placement -density $place_density
