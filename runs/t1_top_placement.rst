@@ -19,14 +19,28 @@ The floorplan check failed on utilization::
     utilization 0.476 (target 0.52, tolerance 0.03)
     FAIL utilization 0.476 is not within 0.03 of 0.52
 
-The spine's width is set by the staging pair, its halos and two logic strips, and its height by the
-partitions, so the top region cannot shrink to 52% without narrower strips or a lower north band.
-That run has not been made. The top's 43,028 logic cells are also over the 42,000 that the size
-check allows.
+The outline is sized from the area at 52% and the 1.5:1 aspect, which asks for a north band of 8 um.
+The band's floor of 15 um then added about 3,700 um2. A narrower logic strip in the spine (T2, 2 um
+instead of 10) changed nothing, because the aspect, not the strip, sets the spine's width. T3 lowers
+the band's floor to 8 um::
 
-The picture in ``doc/layout.png`` is of this run. In it the partitions stand in the order u_part0
-southwest to u_part3 northeast; the floorplan script has since been changed to the plan's order
-(u_part0 northwest, u_part1 northeast, u_part2 southwest, u_part3 southeast), and that run has not
-been made either.
+    floorplan: spine 85.1 um wide, north band 8.0 um high, 1.50:1
+    utilization 0.522 (target 0.52, tolerance 0.03)
+    PASS floorplan of sce_top
+    worst slack max 27.5
+
+==================  ======  ======  ======
+figure              T1      T2      T3
+==================  ======  ======  ======
+north band (um)     15.0    15.0    8.0
+utilization         47.6%   47.7%   52.2%
+WNS (ps)            +20.1   +14.6   +27.5
+==================  ======  ======  ======
+
+The top's 43,028 logic cells are over the 42,000 that the size check allows, in all three runs.
+
+T1 placed the partitions in the order u_part0 southwest to u_part3 northeast. T2 and T3 use the
+plan's order (u_part0 northwest, u_part1 northeast, u_part2 southwest, u_part3 southeast). The
+picture in ``doc/layout.png`` is of T3.
 
 Not checked: hold, the clock tree, routing, the shift mode at placement.

@@ -10,7 +10,7 @@ set core_margin_x 0.864
 set core_margin_y 1.08
 set halo 2.16
 set partition_channel 10.0
-set band_minimum 15.0
+set band_minimum 8.0
 set index_span 60.0
 set spine_strip 10.0
 set pin_layers {M4 M5 M6 M7}

@@ -7,26 +7,26 @@ the anchors are sorted, chained with Minimap2's gap cost and skip heuristic and 
 chain records on a second 64-bit AXI4-Stream. It is built in ASAP7 for a 900 MHz core clock as a
 top (`sce_top`) with four placements of one hardened partition (`sce_part`).
 
-![Placed top (run T1)](doc/layout.png)
+![Placed top (run T3)](doc/layout.png)
 
 **Status: not signed off.** Both levels are synthesized and placed at 1.111 ns, and the front
 sign-off checks pass at both levels. The clock tree, routing, GDS, the full sign-off runs and the
 own scripts for flat timing, insertion delay, IR drop, scan shift and reset X checks are open, and so
-is every target that needs them. The top misses its utilization target and its cell ceiling.
+is every target that needs them. The top misses its cell ceiling.
 
 ## Targets
 
-Measured at commit `0eadcb4` unless the row says otherwise. Placement figures are at the slow corner
+Measured at commit `1c50d1f` with the top settings of the commit that adds run T3, unless the row says otherwise. Placement figures are at the slow corner
 (SS, LVT first) with 5% derate and 33 ps uncertainty, before the clock tree; `runs/runs.rst` holds
 the runs.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| placed setup WNS, partition | >= -55 ps | +5.2 ps | P3 |
-| placed setup WNS, top | >= -55 ps | +20.1 ps | T1 |
-| utilization, partition | 53% | 53.1% | P3 |
-| utilization, top | 52% | 47.6% (missed) | T1 |
-| plain channel between partition rows | <= 12 um | 10 um as drawn | T1 |
+| placed setup WNS, partition | >= -55 ps | +8.7 ps | P4 |
+| placed setup WNS, top | >= -55 ps | +27.5 ps | T3 |
+| utilization, partition | 53% | 53.1% | P4 |
+| utilization, top | 52% | 52.2% | T3 |
+| plain channel between partition rows | <= 12 um | 10 um as drawn | T3 |
 | throughput, scaled to 8 lanes | >= 900 anchors per 1,000 cycles | 958 (479 at 4 lanes) | top bench `workload` |
 | clock insertion delay | <= 595 ps | not measured, no clock tree yet | |
 | clock skew across both levels | <= 100 ps | not measured, no clock tree yet | |
@@ -78,9 +78,8 @@ cache folder; everything in it is rebuilt from committed files.
 
 The open items, each with its figure, are in `signoff/pending`. Beyond the stages not yet reached:
 
-- The top's core is 47.6% used against 52%. The spine is as wide as the staging pair, its halos and
-  two 10 um logic strips need, and the partitions, which grew with the measured cell count, set its
-  height.
+- The north band is 8 um high where the plan drew 12.6 um. With the partitions at 222 x 167 um,
+  the 15 um band of the first top runs left the top at 47.6% (runs T1 and T2).
 - The top has 43,028 logic cells against the 42,000 that its size check allows. The lookup's
   64-entry outstanding-read table, with a rest-of-list address for every ARID, is the largest part.
 - The cache banks stand against the partitions' inner edges, where the plan centres them with logic
