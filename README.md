@@ -16,7 +16,7 @@ is every target that needs them. The top misses its cell ceiling.
 
 ## Targets
 
-Measured at commit `1c50d1f` with the top settings of the commit that adds run T3, unless the row says otherwise. Placement figures are at the slow corner
+Measured at commit `0f00483` unless the row says otherwise. Placement figures are at the slow corner
 (SS, LVT first) with 5% derate and 33 ps uncertainty, before the clock tree; `runs/runs.rst` holds
 the runs.
 
