@@ -239,7 +239,7 @@ var
   access: array [Id] of Access;
   top: Top;
 
--- HELPERS
+-- FUNCTIONS
 function min(a: Count; b: Count): Count;
 begin
   if a < b then return a; else return b; endif;
