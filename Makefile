@@ -15,6 +15,10 @@ PART_SDC := constraints/sce_part.sdc constraints/common.sdc
 TOP_SDC := constraints/sce_top.sdc constraints/common.sdc
 PART_SOURCES = $(sort $(wildcard rtl/common/*.sv $(PART_RTL)/*.sv))
 TOP_SOURCES = $(PART_SOURCES) $(sort $(wildcard $(TOP_RTL)/*.sv))
+# The top is placed against the partition's placed views and timed from
+# its clock tree on against the routed partition's views.
+PART_PLACE_VIEWS := $(BUILD)/sce_part/sce_part.lef $(BUILD)/sce_part/sce_part_place_slow.lib \
+              $(BUILD)/sce_part/sce_part_place_typical.lib $(BUILD)/sce_part/sce_part_place_fast.lib
 PART_VIEWS := $(BUILD)/sce_part/sce_part.lef $(BUILD)/sce_part/sce_part_slow.lib \
               $(BUILD)/sce_part/sce_part_typical.lib $(BUILD)/sce_part/sce_part_fast.lib
 
@@ -71,7 +75,39 @@ abstract-part: place-part
 	$(call stage,$(BUILD)/sce_part/sce_part.lef,$(BUILD)/sce_part/place.odb $(COMMON_TCL) $(PART_SDC) \
 	  flow/scripts/abstract.tcl flow/sce_part/settings.tcl,\
 	  for corner in slow typical fast; do \
-	    SCE_LEVEL=sce_part SCE_CORNER=$$corner $(OPENROAD) flow/scripts/abstract.tcl || exit 1; done)
+	    SCE_LEVEL=sce_part SCE_CORNER=$$corner SCE_VIEW_STAGE=place $(OPENROAD) flow/scripts/abstract.tcl || exit 1; done)
+
+cts-part: place-part
+	$(call stage,$(BUILD)/sce_part/cts.odb,$(BUILD)/sce_part/place.odb $(COMMON_TCL) $(PART_SDC) \
+	  flow/scripts/cts.tcl flow/sce_part/settings.tcl flow/sce_part/clock.tcl,\
+	  SCE_LEVEL=sce_part $(OPENROAD) flow/scripts/cts.tcl)
+
+grt-part: cts-part
+	$(call stage,$(BUILD)/sce_part/grt.odb,$(BUILD)/sce_part/cts.odb $(COMMON_TCL) $(PART_SDC) \
+	  flow/scripts/grt.tcl flow/sce_part/settings.tcl flow/sce_part/clock.tcl,\
+	  SCE_LEVEL=sce_part $(OPENROAD) flow/scripts/grt.tcl)
+
+route-part: grt-part
+	$(call stage,$(BUILD)/sce_part/route.odb,$(BUILD)/sce_part/grt.odb $(COMMON_TCL) $(PART_SDC) \
+	  flow/scripts/route.tcl flow/sce_part/settings.tcl flow/sce_part/clock.tcl,\
+	  SCE_LEVEL=sce_part $(OPENROAD) flow/scripts/route.tcl)
+
+final-part: route-part
+	$(call stage,$(BUILD)/sce_part/final.odb,$(BUILD)/sce_part/route.odb $(COMMON_TCL) $(PART_SDC) \
+	  flow/scripts/final.tcl flow/sce_part/settings.tcl,\
+	  SCE_LEVEL=sce_part $(OPENROAD) flow/scripts/final.tcl)
+
+gds-part: final-part
+	$(call stage,$(BUILD)/sce_part/final.gds,$(BUILD)/sce_part/final.odb scripts/gds.sh,\
+	  scripts/gds.sh sce_part $(BUILD)/sce_part)
+
+# The routed views must keep the abstract that the top was placed against.
+views-part: final-part abstract-part
+	$(call stage,$(BUILD)/sce_part/sce_part_slow.lib,$(BUILD)/sce_part/final.odb $(COMMON_TCL) $(PART_SDC) \
+	  flow/scripts/abstract.tcl flow/sce_part/settings.tcl,\
+	  for corner in slow typical fast; do \
+	    SCE_LEVEL=sce_part SCE_CORNER=$$corner SCE_VIEW_STAGE=final $(OPENROAD) flow/scripts/abstract.tcl || exit 1; done && \
+	  cmp $(BUILD)/sce_part/sce_part.lef $(BUILD)/sce_part/sce_part_final.lef)
 
 report-part: place-part
 	$(call stage,$(BUILD)/sce_part/place_timing.rpt,$(BUILD)/sce_part/place.odb $(COMMON_TCL) $(PART_SDC) \
@@ -87,32 +123,56 @@ synth-top:
 	  $(call synthesis,sce_top))
 
 floorplan-top: synth-top abstract-part
-	$(call stage,$(BUILD)/sce_top/floorplan.odb,$(BUILD)/sce_top/synth.v $(PART_VIEWS) $(COMMON_TCL) \
+	$(call stage,$(BUILD)/sce_top/floorplan.odb,$(BUILD)/sce_top/synth.v $(PART_PLACE_VIEWS) $(COMMON_TCL) \
 	  flow/scripts/floorplan.tcl flow/scripts/scan.tcl flow/sce_top/settings.tcl flow/sce_top/floorplan.tcl,\
-	  SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/floorplan.tcl)
+	  SCE_BLOCK_VIEWS=place SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/floorplan.tcl)
 
 pdn-top: floorplan-top
-	$(call stage,$(BUILD)/sce_top/pdn.odb,$(BUILD)/sce_top/floorplan.odb $(PART_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
+	$(call stage,$(BUILD)/sce_top/pdn.odb,$(BUILD)/sce_top/floorplan.odb $(PART_PLACE_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
 	  flow/scripts/pdn.tcl flow/sce_top/settings.tcl flow/sce_top/pdn.tcl,\
-	  SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/pdn.tcl)
+	  SCE_BLOCK_VIEWS=place SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/pdn.tcl)
 
 global-place-top: pdn-top
-	$(call stage,$(BUILD)/sce_top/global_place.odb,$(BUILD)/sce_top/pdn.odb $(PART_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
+	$(call stage,$(BUILD)/sce_top/global_place.odb,$(BUILD)/sce_top/pdn.odb $(PART_PLACE_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
 	  flow/scripts/global_place.tcl flow/scripts/scan.tcl flow/sce_top/settings.tcl flow/sce_top/floorplan.tcl,\
-	  SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/global_place.tcl)
+	  SCE_BLOCK_VIEWS=place SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/global_place.tcl)
 
 place-top: global-place-top
-	$(call stage,$(BUILD)/sce_top/place.odb,$(BUILD)/sce_top/global_place.odb $(PART_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
+	$(call stage,$(BUILD)/sce_top/place.odb,$(BUILD)/sce_top/global_place.odb $(PART_PLACE_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
 	  flow/scripts/place.tcl flow/sce_top/settings.tcl,\
-	  SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/place.tcl)
+	  SCE_BLOCK_VIEWS=place SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/place.tcl)
 
 report-top: place-top
-	$(call stage,$(BUILD)/sce_top/place_timing.rpt,$(BUILD)/sce_top/place.odb $(PART_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
+	$(call stage,$(BUILD)/sce_top/place_timing.rpt,$(BUILD)/sce_top/place.odb $(PART_PLACE_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
 	  flow/scripts/report.tcl flow/sce_top/settings.tcl,\
-	  SIGNOFF_MODE=func SCE_LEVEL=sce_top SCE_STAGE=place $(OPENROAD) flow/scripts/report.tcl)
+	  SIGNOFF_MODE=func SCE_BLOCK_VIEWS=place SCE_LEVEL=sce_top SCE_STAGE=place $(OPENROAD) flow/scripts/report.tcl)
+
+cts-top: place-top views-part
+	$(call stage,$(BUILD)/sce_top/cts.odb,$(BUILD)/sce_top/place.odb $(PART_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
+	  flow/scripts/cts.tcl flow/sce_top/settings.tcl flow/sce_top/clock.tcl,\
+	  SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/cts.tcl)
+
+grt-top: cts-top
+	$(call stage,$(BUILD)/sce_top/grt.odb,$(BUILD)/sce_top/cts.odb $(PART_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
+	  flow/scripts/grt.tcl flow/sce_top/settings.tcl flow/sce_top/clock.tcl,\
+	  SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/grt.tcl)
+
+route-top: grt-top
+	$(call stage,$(BUILD)/sce_top/route.odb,$(BUILD)/sce_top/grt.odb $(PART_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
+	  flow/scripts/route.tcl flow/sce_top/settings.tcl flow/sce_top/clock.tcl,\
+	  SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/route.tcl)
+
+final-top: route-top
+	$(call stage,$(BUILD)/sce_top/final.odb,$(BUILD)/sce_top/route.odb $(PART_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
+	  flow/scripts/final.tcl flow/sce_top/settings.tcl,\
+	  SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/final.tcl)
+
+gds-top: final-top gds-part
+	$(call stage,$(BUILD)/sce_top/final.gds,$(BUILD)/sce_top/final.odb $(BUILD)/sce_part/final.gds scripts/gds.sh,\
+	  scripts/gds.sh sce_top $(BUILD)/sce_top $(BUILD)/sce_part/final.gds)
 
 check-floorplan-top: place-top
-	SCE_LEVEL=sce_top SCE_STAGE=place $(OPENROAD) scripts/check_floorplan.tcl
+	SCE_BLOCK_VIEWS=place SCE_LEVEL=sce_top SCE_STAGE=place $(OPENROAD) scripts/check_floorplan.tcl
 
 # CI
 # The partition through global placement, held to its constraints, its
@@ -135,3 +195,20 @@ model:
 	  timeout 300 $(BUILD)/model/$$name || exit 1; done
 
 .PHONY: model
+
+# OWN CHECKS
+include $(wildcard mk/*.mk)
+
+# SIGN-OFF
+# Both levels to GDS, the sign-off command on each (the partition first,
+# since the top's levels check reads its run), then our own checks.
+.PHONY: signoff signoff-part signoff-top
+signoff-part: gds-part views-part
+	signoff run signoff/sce_part.toml
+
+signoff-top: gds-top signoff-part
+	signoff run signoff/sce_top.toml
+
+signoff: signoff-top
+	$(MAKE) flat-timing targets-part targets-top ir-sum \
+	  scan-shift-part scan-shift-top reset-x-part reset-x-top

@@ -2,12 +2,25 @@ source [file join [file dirname [info script]] common.tcl]
 
 # The timing model must not count the port driver into its arcs, and one
 # corner is loaded per session so that each view keeps its own delays.
+# The placed views carry ideal clocks and serve the top's placement; the
+# final views carry the routed tree and parasitics.
 set ::sce_ideal_ports 1
 set corner $::env(SCE_CORNER)
-load_stage place $corner
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${level}_$corner -cell_name $level [file join $build ${level}_$corner.lib]
+set stage $::env(SCE_VIEW_STAGE)
+if {$stage eq "final"} {
+  set ::clock_tree_built 1
+  load_stage final $corner
+  read_spef [file join $build final.spef]
+  set_propagated_clock [all_clocks]
+  set file_name ${level}_$corner
+} else {
+  load_stage place $corner
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+  set file_name ${level}_place_$corner
+}
+write_timing_model -library_name ${level}_$corner -cell_name $level [file join $build $file_name.lib]
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers [file join $build $level.lef]
+  set lef_name [expr {$stage eq "final" ? "${level}_final.lef" : "$level.lef"}]
+  write_abstract_lef -bloat_occupied_layers [file join $build $lef_name]
 }

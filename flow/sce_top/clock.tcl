@@ -1,0 +1,9 @@
+# CLOCK TREE
+set clock_layer M6
+set clock_layers M5-M7
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_buffers {BUFx12f_ASAP7_75t_L}
+set cts_cluster_size 20
+set cts_cluster_diameter 50
+set setup_margin 10
+set hold_margin 15

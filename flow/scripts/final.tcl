@@ -1,0 +1,26 @@
+source [file join [file dirname [info script]] common.tcl]
+set ::clock_tree_built 1
+load_stage route
+set_propagated_clock [all_clocks]
+
+# EXTRACTION
+# ASAP7 has one set of extraction rules, so one SPEF serves every corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
+write_spef [file join $build final.spef]
+read_spef [file join $build final.spef]
+
+# TIMING
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_clock_skew -digits 1
+
+# HAND-OFF
+set physical_only {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+write_verilog -remove_cells $physical_only [file join $build final.v]
+write_def [file join $build final.def]
+set out [open [file join $build final_lefs.txt] w]
+puts $out [join [lef_files] \n]
+close $out
+save_stage final

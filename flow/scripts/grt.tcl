@@ -1,0 +1,38 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join $root flow $level clock.tcl]
+set ::clock_tree_built 1
+load_stage cts
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_layer
+
+# GLOBAL ROUTE
+set_routing_layers -signal M2-$max_layer -clock $clock_layers
+set_global_routing_layer_adjustment M2-$max_layer $route_adjustment
+pin_access
+global_route -congestion_iterations 50 \
+  -congestion_report_file [file join $build grt_congestion.rpt]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $build grt_congestion_design.rpt]
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $build grt_congestion_timing.rpt]
+
+# ANTENNAS
+repair_antennas -ratio_margin 20
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+save_stage grt
