@@ -84,12 +84,12 @@ cts-part: place-part
 
 grt-part: cts-part
 	$(call stage,$(BUILD)/sce_part/grt.odb,$(BUILD)/sce_part/cts.odb $(COMMON_TCL) $(PART_SDC) \
-	  flow/scripts/grt.tcl flow/sce_part/settings.tcl flow/sce_part/clock.tcl,\
+	  flow/scripts/grt.tcl flow/sce_part/settings.tcl flow/sce_part/clock.tcl flow/sce_part/route.tcl,\
 	  SCE_LEVEL=sce_part $(OPENROAD) flow/scripts/grt.tcl)
 
 route-part: grt-part
 	$(call stage,$(BUILD)/sce_part/route.odb,$(BUILD)/sce_part/grt.odb $(COMMON_TCL) $(PART_SDC) \
-	  flow/scripts/route.tcl flow/sce_part/settings.tcl flow/sce_part/clock.tcl,\
+	  flow/scripts/route.tcl flow/sce_part/settings.tcl flow/sce_part/clock.tcl flow/sce_part/route.tcl,\
 	  SCE_LEVEL=sce_part $(OPENROAD) flow/scripts/route.tcl)
 
 final-part: route-part
@@ -154,12 +154,12 @@ cts-top: place-top views-part
 
 grt-top: cts-top
 	$(call stage,$(BUILD)/sce_top/grt.odb,$(BUILD)/sce_top/cts.odb $(PART_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
-	  flow/scripts/grt.tcl flow/sce_top/settings.tcl flow/sce_top/clock.tcl,\
+	  flow/scripts/grt.tcl flow/sce_top/settings.tcl flow/sce_top/clock.tcl flow/sce_top/route.tcl,\
 	  SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/grt.tcl)
 
 route-top: grt-top
 	$(call stage,$(BUILD)/sce_top/route.odb,$(BUILD)/sce_top/grt.odb $(PART_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
-	  flow/scripts/route.tcl flow/sce_top/settings.tcl flow/sce_top/clock.tcl,\
+	  flow/scripts/route.tcl flow/sce_top/settings.tcl flow/sce_top/clock.tcl flow/sce_top/route.tcl,\
 	  SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/route.tcl)
 
 final-top: route-top

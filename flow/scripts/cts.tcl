@@ -9,8 +9,8 @@ set_wire_rc -clock -layer $clock_layer
 
 # SRAM CLOCK PINS
 # The tree builder puts SRAMs on a macro tree of their own, clocked well
-# before the flops. Their clock pins are taken off the net here and hung on
-# the nearest leaf net of the register tree once it is built.
+# before the flops. Their clock pins are taken off the net here and given
+# branches of their own once the register tree is built.
 set block [ord::get_db_block]
 set sram_pins {}
 foreach inst [macros] {
@@ -31,49 +31,60 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -apply_ndr root_only
 
-# Leaf nets: nets driven by a buffer the tree added that drive register clock pins.
-proc leaf_nets {existing} {
+# SRAM BRANCHES
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
+# that drives the nearest leaf buffer, so that it is clocked with the flops
+# around it and its pin load stays off the leaf nets.
+proc leaf_buffers {existing} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[dict exists $existing [$inst getName]]} continue
     if {![string match "BUF*" [[$inst getMaster] getName]]} continue
-    set out [$inst findITerm Y]
-    if {$out eq "NULL"} continue
-    set net [$out getNet]
+    set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL"} continue
-    set sinks 0
     foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "CLK"} { incr sinks }
-    }
-    if {$sinks > 0} {
-      lassign [$inst getLocation] x y
-      lappend found [list $net $x $y]
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found $inst
+        break
+      }
     }
   }
   return $found
 }
 
-set leaves [leaf_nets $existing]
-if {[llength $leaves] == 0} { error "cts: no leaf nets found" }
+set leaves [leaf_buffers $existing]
+if {[llength $leaves] == 0} { error "cts: no leaf buffers found" }
+set sram_buffer [[ord::get_db] findMaster [lindex $cts_buffers 0]]
+set index 0
 foreach entry $sram_pins {
-  lassign $entry iterm root_name
+  set iterm [lindex $entry 0]
   set inst [$iterm getInst]
   # The pins stand on the macro's west edge, or its east edge when mirrored.
   set box [$inst getBBox]
-  set px [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+  set mirrored [expr {[$inst getOrient] eq "MY"}]
+  set px [expr {$mirrored ? [$box xMax] : [$box xMin]}]
   set py [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
-  set best_distance 0
   foreach leaf $leaves {
-    lassign $leaf net x y
+    lassign [$leaf getLocation] x y
     set distance [expr {abs($x - $px) + abs($y - $py)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $leaf
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "cts: %s clock on %s, %.1f um from its driver" [$inst getName] [$best getName] [dbu $best_distance]]
+  set parent [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set offset [um [expr {$halo + 1.0}]]
+  $buffer setLocation [expr {$mirrored ? $px + $offset : $px - $offset - [$sram_buffer getWidth]}] $py
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clock from %s through %s" [$inst getName] [$parent getName] [$buffer getName]]
+  incr index
 }
 
 # TIMING REPAIR

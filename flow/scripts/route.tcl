@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join $root flow $level clock.tcl]
+source [file join $root flow $level route.tcl]
 set ::clock_tree_built 1
 load_stage grt
 set_propagated_clock [all_clocks]

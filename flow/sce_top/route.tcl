@@ -1,0 +1,2 @@
+# GLOBAL ROUTE
+set route_adjustment 0.3
