@@ -149,7 +149,7 @@ report-top: place-top
 
 cts-top: place-top views-part
 	$(call stage,$(BUILD)/sce_top/cts.odb,$(BUILD)/sce_top/place.odb $(PART_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
-	  flow/scripts/cts.tcl flow/sce_top/settings.tcl flow/sce_top/clock.tcl,\
+	  flow/scripts/cts.tcl flow/scripts/balance.tcl flow/sce_top/settings.tcl flow/sce_top/clock.tcl,\
 	  SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/cts.tcl)
 
 grt-top: cts-top

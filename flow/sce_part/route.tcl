@@ -1,2 +1,2 @@
 # GLOBAL ROUTE
-set route_adjustment 0.3
+set route_adjustment 0.2

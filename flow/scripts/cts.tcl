@@ -29,7 +29,9 @@ set existing {}
 foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -apply_ndr root_only
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -macro_clustering_size $cts_gate_cluster_size -macro_clustering_max_diameter $cts_gate_cluster_diameter \
+  -apply_ndr root_only -repair_clock_nets
 
 # SRAM BRANCHES
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the net
@@ -86,6 +88,9 @@ foreach entry $sram_pins {
   puts [format "cts: %s clock from %s through %s" [$inst getName] [$parent getName] [$buffer getName]]
   incr index
 }
+
+# BALANCE AGAINST THE PARTITIONS
+if {[llength [block_masters]]} { source [file join $root flow scripts balance.tcl] }
 
 # TIMING REPAIR
 # The port budgets follow the tree: the constraints are read again once it stands.

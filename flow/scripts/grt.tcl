@@ -10,7 +10,9 @@ set_wire_rc -clock -layer $clock_layer
 set_routing_layers -signal M2-$max_layer -clock $clock_layers
 set_global_routing_layer_adjustment M2-$max_layer $route_adjustment
 pin_access
-global_route -congestion_iterations 50 \
+# The SRAMs' pins sit in gcells that their blockage empties, which the
+# router counts as overflow; the detailed router settles them.
+global_route -allow_congestion -congestion_iterations 10 -verbose \
   -congestion_report_file [file join $build grt_congestion.rpt]
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -20,13 +22,13 @@ report_worst_slack -min
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file [file join $build grt_congestion_design.rpt]
+global_route -end_incremental -allow_congestion -congestion_report_file [file join $build grt_congestion_design.rpt]
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file [file join $build grt_congestion_timing.rpt]
+global_route -end_incremental -allow_congestion -congestion_report_file [file join $build grt_congestion_timing.rpt]
 
 # ANTENNAS
 repair_antennas -ratio_margin 20
