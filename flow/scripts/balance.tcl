@@ -97,8 +97,8 @@ proc balance_to_blocks {} {
     set feeds_block 0
     set pins {}
     foreach iterm $sinks {
-      if {[[[$iterm getInst] getMaster] isBlock]} { set feeds_block 1; break }
-      lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+      if {[[[$iterm getInst] getMaster] getName] in [block_masters]} { set feeds_block 1; break }
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
     if {$feeds_block || [llength $pins] == 0} continue
     set excess [expr {[mean_latency $pins] - $target}]

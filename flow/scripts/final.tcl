@@ -16,6 +16,19 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_clock_skew -digits 1
 
+# NET NAMES
+# A net that keeps a port's name after the port was moved to a net of its
+# own (a tied scan output, a buffered port) would be shorted to the port in
+# the written netlist.
+set block [ord::get_db_block]
+foreach port [$block getBTerms] {
+  set net [$block findNet [$port getName]]
+  if {$net ne "NULL" && [$port getNet] ne $net} {
+    puts "final: net [$net getName] renamed, port [$port getName] is on [[$port getNet] getName]"
+    $net rename [$port getName]__internal
+  }
+}
+
 # HAND-OFF
 set physical_only {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 write_verilog -remove_cells $physical_only [file join $build final.v]
