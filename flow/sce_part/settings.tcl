@@ -8,7 +8,7 @@ set growth 0.04
 set core_margin_x 0.864
 set core_margin_y 1.08
 set halo 2.16
-set logic_strip 18.0
+set logic_strip 22.0
 set pin_band 36.0
 set pin_layers {M4}
 set max_layer M5
@@ -19,4 +19,4 @@ set scan_ports {clk {0 1 2 3}}
 
 # PLACEMENT
 set remove_synthesis_buffers 1
-set place_density 0.62
+set place_density 0.50

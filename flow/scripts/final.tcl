@@ -3,19 +3,6 @@ set ::clock_tree_built 1
 load_stage route
 set_propagated_clock [all_clocks]
 
-# EXTRACTION
-# ASAP7 has one set of extraction rules, so one SPEF serves every corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
-write_spef [file join $build final.spef]
-read_spef [file join $build final.spef]
-
-# TIMING
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_clock_skew -digits 1
-
 # NET NAMES
 # A net that keeps a port's name after the port was moved to a net of its
 # own (a tied scan output, a buffered port) would be shorted to the port in
@@ -30,6 +17,8 @@ foreach port [$block getBTerms] {
 }
 
 # HAND-OFF
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
 set physical_only {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 write_verilog -remove_cells $physical_only [file join $build final.v]
 write_def [file join $build final.def]
@@ -37,3 +26,16 @@ set out [open [file join $build final_lefs.txt] w]
 puts $out [join [lef_files] \n]
 close $out
 save_stage final
+
+# EXTRACTION
+# ASAP7 has one set of extraction rules, so one SPEF serves every corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
+write_spef [file join $build final.spef]
+read_spef [file join $build final.spef]
+
+# TIMING
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_clock_skew -digits 1

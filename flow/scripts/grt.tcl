@@ -6,6 +6,22 @@ load_stage cts
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_layer
 
+# NON-DEFAULT RULES
+# The global router drops a congested net's rule and starts over, one net a
+# round, which took longer than the routing itself. Only the trunk keeps it.
+set block [ord::get_db_block]
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  set keep 0
+  foreach pattern $ndr_nets { if {[string match $pattern [$net getName]]} { set keep 1 } }
+  if {!$keep} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "grt: non-default rule taken off $cleared nets"
+
 # GLOBAL ROUTE
 set_routing_layers -signal M2-$max_layer -clock $clock_layers
 set_global_routing_layer_adjustment M2-$max_layer $route_adjustment
