@@ -446,3 +446,12 @@ model. The top testbench drives all four port groups, with a memory model that c
 access, answers after 80 to 120 cycles and returns different IDs out of order. Record order between
 partitions is free, so the top testbench compares the records of each read in order and the set of
 reads.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``9b7d787``. Every later change is to the flow, the constraints, the
+checks or the documents. At that RTL the partition measures 53.1% utilization in a die of
+222.048 x 167.400 um (run P4) and the top 52.2% in a die of 531.360 x 355.320 um (run T3), both
+measured on the placed databases by ``make targets-part`` and ``make targets-top``. A change to the
+RTL after the freeze needs its reason from a report and a new run of both levels.

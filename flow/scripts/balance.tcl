@@ -75,42 +75,49 @@ proc balance_to_blocks {} {
     $target [mean_latency $registers]]
 
   # Chains of delay buffers: the head's input is not driven by another one.
+  # A chain can feed the sinks of another, so the pass is repeated.
   set removed 0
-  foreach inst [$block getInsts] {
-    if {![string match delaybuf_* [$inst getName]]} continue
-    set driver [[[$inst findITerm A] getNet] getFirstOutput]
-    if {$driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]]} continue
-    set chain [list $inst]
-    while 1 {
-      set next {}
-      set loads [[[lindex $chain end] findITerm Y] getNet]
-      set iterms [$loads getITerms]
-      if {[llength $iterms] == 2} {
-        foreach iterm $iterms {
-          if {[string match delaybuf_* [[$iterm getInst] getName]] && [$iterm isInputSignal]} { set next [$iterm getInst] }
+  for {set pass 0} {$pass < 3 && [mean_latency $registers] > $target} {incr pass} {
+    set heads {}
+    foreach inst [$block getInsts] {
+      if {![string match delaybuf_* [$inst getName]]} continue
+      set driver [[[$inst findITerm A] getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]]} continue
+      lappend heads [$inst getName]
+    }
+    set removed_before $removed
+    foreach name $heads {
+      set chain [list [$block findInst $name]]
+      while 1 {
+        set next {}
+        set iterms [[[[lindex $chain end] findITerm Y] getNet] getITerms]
+        if {[llength $iterms] == 2} {
+          foreach iterm $iterms {
+            if {[string match delaybuf_* [[$iterm getInst] getName]] && [$iterm isInputSignal]} { set next [$iterm getInst] }
+          }
         }
+        if {$next eq ""} break
+        lappend chain $next
       }
-      if {$next eq ""} break
-      lappend chain $next
+      set feeds_block 0
+      set pins {}
+      foreach iterm [sinks_below [[[lindex $chain end] findITerm Y] getNet]] {
+        if {[[[$iterm getInst] getMaster] getName] in [block_masters]} { set feeds_block 1; break }
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+      if {$feeds_block || [llength $pins] == 0} continue
+      set excess [expr {[mean_latency $pins] - $target}]
+      set head [[lindex $chain 0] getName]
+      set step [expr {[get_property [get_pins $head/Y] arrival_max_rise] - [get_property [get_pins $head/A] arrival_max_rise]}]
+      set count [expr {min([llength $chain], int(ceil($excess / $step)))}]
+      for {set index 0} {$index < $count} {incr index} {
+        bypass_buffer [lindex $chain $index]
+        incr removed
+      }
     }
-    set sinks [sinks_below [[[lindex $chain end] findITerm Y] getNet]]
-    set feeds_block 0
-    set pins {}
-    foreach iterm $sinks {
-      if {[[[$iterm getInst] getMaster] getName] in [block_masters]} { set feeds_block 1; break }
-      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
-    if {$feeds_block || [llength $pins] == 0} continue
-    set excess [expr {[mean_latency $pins] - $target}]
-    set step [expr {[get_property [get_pins [[lindex $chain 0] getName]/Y] arrival_max_rise] \
-                    - [get_property [get_pins [[lindex $chain 0] getName]/A] arrival_max_rise]}]
-    set count [expr {min([llength $chain], int(ceil($excess / $step)))}]
-    for {set index 0} {$index < $count} {incr index} {
-      bypass_buffer [lindex $chain $index]
-      incr removed
-    }
+    estimate_parasitics -placement
+    if {$removed == $removed_before} break
   }
-  estimate_parasitics -placement
   puts [format "cts: %d delay buffers taken out, the top's registers now at %.1f ps on average" \
     $removed [mean_latency $registers]]
 }
