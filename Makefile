@@ -15,10 +15,13 @@ PART_SDC := constraints/sce_part.sdc constraints/common.sdc
 TOP_SDC := constraints/sce_top.sdc constraints/common.sdc
 PART_SOURCES = $(sort $(wildcard rtl/common/*.sv $(PART_RTL)/*.sv))
 TOP_SOURCES = $(PART_SOURCES) $(sort $(wildcard $(TOP_RTL)/*.sv))
-# The top is placed against the partition's placed views and timed from
-# its clock tree on against the routed partition's views.
+# The top is placed against the partition's placed views, built from its
+# clock tree on against the partition's clock-tree views, and signed off
+# against the routed partition's views.
 PART_PLACE_VIEWS := $(BUILD)/sce_part/sce_part.lef $(BUILD)/sce_part/sce_part_place_slow.lib \
               $(BUILD)/sce_part/sce_part_place_typical.lib $(BUILD)/sce_part/sce_part_place_fast.lib
+PART_CTS_VIEWS := $(BUILD)/sce_part/sce_part.lef $(BUILD)/sce_part/sce_part_cts_slow.lib \
+              $(BUILD)/sce_part/sce_part_cts_typical.lib $(BUILD)/sce_part/sce_part_cts_fast.lib
 PART_VIEWS := $(BUILD)/sce_part/sce_part.lef $(BUILD)/sce_part/sce_part_slow.lib \
               $(BUILD)/sce_part/sce_part_typical.lib $(BUILD)/sce_part/sce_part_fast.lib
 
@@ -81,6 +84,13 @@ cts-part: place-part
 	$(call stage,$(BUILD)/sce_part/cts.odb,$(BUILD)/sce_part/place.odb $(COMMON_TCL) $(PART_SDC) \
 	  flow/scripts/cts.tcl flow/sce_part/settings.tcl flow/sce_part/clock.tcl,\
 	  SCE_LEVEL=sce_part $(OPENROAD) flow/scripts/cts.tcl)
+
+abstract-cts-part: cts-part abstract-part
+	$(call stage,$(BUILD)/sce_part/sce_part_cts_slow.lib,$(BUILD)/sce_part/cts.odb $(COMMON_TCL) $(PART_SDC) \
+	  flow/scripts/abstract.tcl flow/sce_part/settings.tcl,\
+	  for corner in slow typical fast; do \
+	    SCE_LEVEL=sce_part SCE_CORNER=$$corner SCE_VIEW_STAGE=cts $(OPENROAD) flow/scripts/abstract.tcl || exit 1; done && \
+	  cmp $(BUILD)/sce_part/sce_part.lef $(BUILD)/sce_part/sce_part_cts.lef)
 
 grt-part: cts-part
 	$(call stage,$(BUILD)/sce_part/grt.odb,$(BUILD)/sce_part/cts.odb $(COMMON_TCL) $(PART_SDC) \
@@ -147,25 +157,25 @@ report-top: place-top
 	  flow/scripts/report.tcl flow/sce_top/settings.tcl,\
 	  SIGNOFF_MODE=func SCE_BLOCK_VIEWS=place SCE_LEVEL=sce_top SCE_STAGE=place $(OPENROAD) flow/scripts/report.tcl)
 
-cts-top: place-top views-part
-	$(call stage,$(BUILD)/sce_top/cts.odb,$(BUILD)/sce_top/place.odb $(PART_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
+cts-top: place-top abstract-cts-part
+	$(call stage,$(BUILD)/sce_top/cts.odb,$(BUILD)/sce_top/place.odb $(PART_CTS_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
 	  flow/scripts/cts.tcl flow/scripts/balance.tcl flow/sce_top/settings.tcl flow/sce_top/clock.tcl,\
-	  SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/cts.tcl)
+	  SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/cts.tcl)
 
 grt-top: cts-top
-	$(call stage,$(BUILD)/sce_top/grt.odb,$(BUILD)/sce_top/cts.odb $(PART_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
+	$(call stage,$(BUILD)/sce_top/grt.odb,$(BUILD)/sce_top/cts.odb $(PART_CTS_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
 	  flow/scripts/grt.tcl flow/sce_top/settings.tcl flow/sce_top/clock.tcl flow/sce_top/route.tcl,\
-	  SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/grt.tcl)
+	  SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/grt.tcl)
 
 route-top: grt-top
-	$(call stage,$(BUILD)/sce_top/route.odb,$(BUILD)/sce_top/grt.odb $(PART_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
+	$(call stage,$(BUILD)/sce_top/route.odb,$(BUILD)/sce_top/grt.odb $(PART_CTS_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
 	  flow/scripts/route.tcl flow/sce_top/settings.tcl flow/sce_top/clock.tcl flow/sce_top/route.tcl,\
-	  SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/route.tcl)
+	  SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/route.tcl)
 
 final-top: route-top
-	$(call stage,$(BUILD)/sce_top/final.odb,$(BUILD)/sce_top/route.odb $(PART_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
+	$(call stage,$(BUILD)/sce_top/final.odb,$(BUILD)/sce_top/route.odb $(PART_CTS_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
 	  flow/scripts/final.tcl flow/sce_top/settings.tcl,\
-	  SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/final.tcl)
+	  SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/final.tcl)
 
 gds-top: final-top gds-part
 	$(call stage,$(BUILD)/sce_top/final.gds,$(BUILD)/sce_top/final.odb $(BUILD)/sce_part/final.gds scripts/gds.sh,\

@@ -1,4 +1,5 @@
 # GLOBAL ROUTE
 set route_adjustment 0.2
+set route_iterations 3
 # No net keeps a non-default rule inside the partition.
 set ndr_nets {}

@@ -13,6 +13,12 @@ if {$stage eq "final"} {
   read_spef [file join $build final.spef]
   set_propagated_clock [all_clocks]
   set file_name ${level}_$corner
+} elseif {$stage eq "cts"} {
+  set ::clock_tree_built 1
+  load_stage cts $corner
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set file_name ${level}_cts_$corner
 } else {
   load_stage place $corner
   estimate_parasitics -placement
@@ -21,6 +27,6 @@ if {$stage eq "final"} {
 }
 write_timing_model -library_name ${level}_$corner -cell_name $level [file join $build $file_name.lib]
 if {$corner eq "slow"} {
-  set lef_name [expr {$stage eq "final" ? "${level}_final.lef" : "$level.lef"}]
+  set lef_name [dict get {place sce_part.lef cts sce_part_cts.lef final sce_part_final.lef} $stage]
   write_abstract_lef -bloat_occupied_layers [file join $build $lef_name]
 }

@@ -4,7 +4,8 @@
 # feed only top registers are taken out until those registers sit at or
 # just under the partitions' mean, as the clocking plan asks.
 proc internal_latency {master_name} {
-  set file [file join $::root build flow $master_name ${master_name}_slow.lib]
+  set views [expr {[info exists ::env(SCE_BLOCK_VIEWS)] ? "$::env(SCE_BLOCK_VIEWS)_" : ""}]
+  set file [file join $::root build flow $master_name ${master_name}_${views}slow.lib]
   set text [read [set channel [open $file]]][close $channel]
   foreach kind {min max} {
     set pattern "timing_type : ${kind}_clock_tree_path;\[^v\]*values\\(\"(\[0-9.\]+)\""

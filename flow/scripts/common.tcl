@@ -31,8 +31,9 @@ proc liberty_files {corner} {
   foreach master $macro_masters {
     lappend files [file join $platform lib NLDM $master.lib]
   }
-  # A top is placed against its blocks' placed views (SCE_BLOCK_VIEWS=place).
-  set views [expr {[info exists ::env(SCE_BLOCK_VIEWS)] && $::env(SCE_BLOCK_VIEWS) eq "place" ? "place_" : ""}]
+  # A top is built against its blocks' placed or clock-tree views
+  # (SCE_BLOCK_VIEWS=place or cts) and signed off against their final ones.
+  set views [expr {[info exists ::env(SCE_BLOCK_VIEWS)] ? "$::env(SCE_BLOCK_VIEWS)_" : ""}]
   foreach block [block_masters] {
     lappend files [file join $::root build flow $block ${block}_$views$corner.lib]
   }

@@ -4,7 +4,6 @@ source [file join $root flow $level route.tcl]
 set ::clock_tree_built 1
 load_stage cts
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer $clock_layer
 
 # NON-DEFAULT RULES
 # The global router drops a congested net's rule and starts over, one net a
@@ -26,9 +25,10 @@ puts "grt: non-default rule taken off $cleared nets"
 set_routing_layers -signal M2-$max_layer -clock $clock_layers
 set_global_routing_layer_adjustment M2-$max_layer $route_adjustment
 pin_access
-# The SRAMs' pins sit in gcells that their blockage empties, which the
-# router counts as overflow; the detailed router settles them.
-global_route -allow_congestion -congestion_iterations 10 -verbose \
+# The partition keeps some overflow in M2 and M4. More rounds of rip-up
+# lowered it at the cost of detours that took setup from -225 to -661 ps,
+# so the detailed router is left to settle the rest.
+global_route -allow_congestion -congestion_iterations $route_iterations -verbose \
   -congestion_report_file [file join $build grt_congestion.rpt]
 estimate_parasitics -global_routing
 report_worst_slack -max
