@@ -25,3 +25,5 @@ set scan_ports {clk {16 17 18 19} pclk {20}}
 # where the legalizer finds no row within reach.
 set remove_synthesis_buffers 0
 set place_density 0.60
+# Sites and rows; half a partition is about 2,100 sites.
+set max_displacement {2500 300}

@@ -5,7 +5,12 @@ load_stage global_place
 estimate_parasitics -placement
 buffer_ports
 repair_design
-detailed_placement
+# At the top, repair can put a repeater over a partition, far from any row.
+if {[info exists max_displacement]} {
+  detailed_placement -max_displacement $max_displacement
+} else {
+  detailed_placement
+}
 
 # TIMING REPAIR
 estimate_parasitics -placement
