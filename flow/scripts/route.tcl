@@ -7,7 +7,7 @@ set_propagated_clock [all_clocks]
 
 # DETAILED ROUTE
 set route_arguments [list -output_drc [file join $build route_drc.rpt] \
-  -droute_end_iter 64 -or_seed 1 -verbose 1]
+  -droute_end_iter $route_end_iteration -or_seed 1 -verbose 1]
 detailed_route {*}$route_arguments
 
 # ANTENNAS
