@@ -39,15 +39,14 @@ repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file [file join $build grt_congestion_design.rpt]
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file [file join $build grt_congestion_timing.rpt]
-
-# ANTENNAS
-repair_antennas -ratio_margin 20
+if {$route_repair_timing} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file [file join $build grt_congestion_timing.rpt]
+}
 check_placement -verbose
 
 estimate_parasitics -global_routing
