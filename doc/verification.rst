@@ -260,3 +260,43 @@ top lookup result count bit 0                          a partition bench that ch
 top dispatcher quiet test of stream 3                  a layout write right after a read to
                                                        partition 3 ends
 =====================================================  ==============================================
+
+Own checks of the layout
+------------------------
+
+Some targets are not measured by the sign-off command, so we check them with our own scripts. Each
+was run once on a bad input and failed, as listed.
+
+=======================================  =====================================  =======================================
+check                                    what it measures                       bad input and what it printed
+=======================================  =====================================  =======================================
+``make scan-shift-part``,                traces every chain from ``scan_in`` to a chain list with two flops swapped:
+``make scan-shift-top``                  ``scan_out`` in the netlist against    ``flop 100 is ... in the netlist, ...
+                                         ``scan_chains.txt``, then shifts a     in the list``. A flop's SI tied to 0:
+                                         pattern through all chains at once     ``shift 2050 of 4196 bits wrong``
+                                         in Verilator, the top with four
+                                         partition netlists
+``make reset-x-part``,                   the RTL in Icarus from unknown         a copy of ``sce_part_record.sv``
+``make reset-x-top``                     registers through a reset of three     without one reset: ``chn_valid is X
+                                         ``pclk`` periods; no X or Z on a       in cycle 3 after reset``
+                                         control output after reset, and the
+                                         four AXI outputs 0 during reset
+``make flat-timing``                     both levels in one OpenSTA session     a missing SPEF: ``missing input``. Four
+                                         with each partition's SPEF by          buffers on ``u_part2/clk``: ``spread of
+                                         instance path; setup at SS, hold at    the partition clock pins is 415.3 ps,
+                                         SS and FF, insertion, skew and the     over 20 ps``
+                                         partition budgets at all four
+                                         placements
+``make targets-part``,                   utilization, plain channel width and   a copy of the partition with 24,051
+``make targets-top``                     SLVT share from the database           cells swapped to SLVT: ``SLVT share
+                                                                                31.9% is over 28%``
+``make ir-sum``                          static drop per rail summed over the   a hand-made report of 2.60% at the
+                                         two levels' sign-off reports           top: ``3.220% ... over 3%``
+=======================================  =====================================  =======================================
+
+The reset check reads the RTL after slang has turned it into plain Verilog, since Icarus does not
+parse some of its constructs. Every process becomes flops and multiplexers, so an unknown select
+spreads as it would through gates. Data outputs (``chn_data``, ``m_chain_tdata``, ``m_idx_araddr``
+and the like) may be X while their valid is low. The scan check found that the partition's tie net
+kept the name ``scan_out[0]`` after the port was moved to a net of its own, which shorted the tie
+to the port in the written netlist. The final stage now renames such nets.
