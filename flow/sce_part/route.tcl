@@ -9,4 +9,4 @@ set ndr_nets {}
 
 # DETAILED ROUTE
 # The partition's first pass is cut off here, and what is left is listed.
-set route_end_iteration 20
+set route_end_iteration 4

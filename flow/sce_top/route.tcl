@@ -7,4 +7,4 @@ set ndr_nets {clk clknet_0_clk clknet_1_*_clk}
 
 # DETAILED ROUTE
 # Cut off for the first pass; what is left is listed.
-set route_end_iteration 30
+set route_end_iteration 10
