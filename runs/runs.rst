@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run that decided something, newest last. Timing is at the slow corner (SS, LVT first) with
-5% derate and 33 ps setup uncertainty, before the clock tree. Area is standard-cell area without
+5% derate and 33 ps setup uncertainty, with ideal clocks at placement and propagated clocks after. Area is standard-cell area without
 macros. Stages not reached are marked with a dash.
 
 =====  ==========================  ===============  ========  =========  ======  ========  =====  ============
@@ -17,14 +17,25 @@ T2     top, plan's partition order placement        +14.6     0.0        --     
 T3     top, 8 um north band        placement        +27.5     0.0        --      --        --     47,061 / 7,105 um2
 P5     partition, first tree       clock tree (c)   +13.6     0.0        +0.35   --        --     83,253
 P6     partition, gate clusters    clock tree (c)   +4.1      0.0        +8.1    --        --     83,988
+P6     partition, gate clusters    global route     -389.6    n/a        -182.4  23,239    --     --
+P7     partition, density 0.50     placement        -38.2     -0.6       --      --        --     --
+P7     partition, density 0.50     clock tree (c)   -98.4     -11.5      +7.3    --        --     83,925
+P7     partition, density 0.50     global route     -252.3    -128.2     -33.9   30,234    --     --
+T4     top, P7's views             placement        -2.7      -0.01       --      --        --     49,340
+T4     top, P7's views             clock tree (c)   -5.7      0.0        +9.9    --        --     61,411
 =====  ==========================  ===============  ========  =========  ======  ========  =====  ============
 
 (a) with an unfinished version of the run merge in the tree.
 (b) cell area after the scan swap.
 (c) after timing repair, with propagated clocks and placement parasitics.
 
+T4 is the top placed against P7's placed views and built from its clock tree on against P7's
+clock-tree views. Its balance step took 42 delay buffers out of the top's tree, which moved the
+top's registers from 888 to 729 ps against 720 ps for the partitions' registers.
+
 Records:
 
 * :doc:`p1_first_synthesis` (P1 to P3)
 * :doc:`t1_top_placement` (T1 to T3)
 * :doc:`p5_partition_clock_tree` (P5 and P6)
+* :doc:`p7_partition_routing` (P6 and P7)
