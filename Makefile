@@ -47,7 +47,9 @@ endef
 
 .PHONY: synth-part synth-top floorplan-part floorplan-top pdn-part pdn-top \
         global-place-part global-place-top place-part place-top abstract-part \
-        report-part report-top ci-flow check-floorplan-part check-floorplan-top
+        report-part report-top ci-flow check-floorplan-part check-floorplan-top \
+        abstract-cts-part cts-part grt-part route-part final-part gds-part views-part \
+        cts-top grt-top route-top final-top gds-top picture-top
 
 # PARTITION
 synth-part:
@@ -180,6 +182,12 @@ final-top: route-top
 gds-top: final-top gds-part
 	$(call stage,$(BUILD)/sce_top/final.gds,$(BUILD)/sce_top/final.odb $(BUILD)/sce_part/final.gds scripts/gds.sh,\
 	  scripts/gds.sh sce_top $(BUILD)/sce_top $(BUILD)/sce_part/final.gds)
+
+# The layout picture of the routed top in doc/, written by report.tcl.
+picture-top: final-top
+	SIGNOFF_MODE=func SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top SCE_STAGE=final $(OPENROAD) flow/scripts/report.tcl \
+	  > $(BUILD)/sce_top/picture.log 2>&1
+	cp $(BUILD)/sce_top_final.png doc/layout.png
 
 check-floorplan-top: place-top
 	SCE_BLOCK_VIEWS=place SCE_LEVEL=sce_top SCE_STAGE=place $(OPENROAD) scripts/check_floorplan.tcl
