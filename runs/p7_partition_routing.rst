@@ -46,3 +46,20 @@ branches, adds to the loss on the same paths.
 The horizontal layers carry the overflow. M5 is 8% used and M3 37%, while M2 and M4 overflow.
 The pins sit in the upper 36 um of the east edge and the SRAMs fill the south band, so most of
 the partition's wiring runs east to west.
+
+Detailed route
+--------------
+
+The first detailed route of P7 (``flow/scripts/route.tcl``, 8 threads) started beside the top's and
+was stopped by the kernel when the machine ran out of memory, 29 minutes into its first iteration::
+
+    Completing 60% with 29440 violations.
+        elapsed time = 00:20:58, memory = 23475.87 (MB).
+        elapsed time = 00:29:20, memory = 26760.45 (MB).
+    /bin/bash: line 1: 13792 Killed    ( SCE_LEVEL=sce_part ... flow/scripts/route.tcl )
+
+The top's detailed route held 21 GB at the same time, on a machine of 47 GB. The partition was not
+routed again in this pass. With the overflow above, we do not expect it to route cleanly at this
+size and floorplan in M2 to M5, so the next pass starts from the floorplan: the pins spread along
+the whole east edge, the SRAMs away from the pin edge's rows, and the sorter's broadcast of its
+insert key, which sets the worst setup paths, kept local.
