@@ -9,13 +9,14 @@ top (`sce_top`) with four placements of one hardened partition (`sce_part`).
 
 ![Placed top (run T3)](doc/layout.png)
 
-**Status: not signed off.** This is the first pass of both levels through every stage. The
-partition and the top have a clock tree, global route and a first detailed route, and the flow
-writes their GDS, netlists, SPEF and the partition's views. The partition does not meet timing
-and its global route overflows, so its detailed route is cut off after four iterations with
-violations left, and the top is built against the partition's clock-tree views. The front sign-off
-checks pass at both levels. The RTL is frozen at commit `9b7d787` (see `doc/spec.rst`, RTL freeze).
-What is open is listed below and, a row each, in `signoff/pending`.
+**Status: not signed off.** This is the first pass of both levels past placement. Both levels
+have a clock tree and a global route, and the flow has stages through detailed route, final
+database, netlist, SPEF, GDS and the partition's routed views (`make signoff` runs them all). The
+partition does not meet timing and its global route overflows on M2 and M4; its first detailed
+route ran out of memory beside the top's and has not been run again, so neither level has a GDS or
+a full sign-off run yet. The top is built against the partition's clock-tree views. The front
+sign-off checks pass at both levels, and the RTL is frozen at commit `9b7d787` (`doc/spec.rst`,
+RTL freeze). What is open is listed below and, a row each, in `signoff/pending`.
 
 ## Targets
 
@@ -93,16 +94,20 @@ The open items, each with its figure, are in `signoff/pending`. The main ones:
 - The partition does not route in M2 to M5 at this size and floorplan. Its global route leaves
   30,234 overflows, all on the horizontal layers, because the SRAMs fill the south band and the pins
   sit in the upper 36 um of the east edge. Spreading the cells (run P7) halved the overflow but cost
-  100 ps of setup on the sorter's broadcast of its insert key. The detailed route is cut off after
-  four iterations with violations left. `runs/p7_partition_routing.rst` has the figures.
+  100 ps of setup on the sorter's broadcast of its insert key. Its first detailed route held 26.8 GB
+  after 29 minutes and was stopped when the machine ran out of memory. The flow cuts the detailed
+  route off after four iterations in the partition and ten at the top for this pass.
+  `runs/p7_partition_routing.rst` has the figures.
 - The clock trees miss insertion and skew. Most partition flops sit behind one of 137 clock gates,
   and the tree builder puts the gates four levels down and pads the ungated registers to match.
   `runs/p5_partition_clock_tree.rst` has the trials.
 - Hold repair inserts about 6,200 buffers in the partition and 10,000 at the top, most of them on
   scan paths between flops of different gated branches.
 - The top is built against the partition's clock-tree views, so its hold against the routed
-  partition is judged only by the sign-off run and flat timing, neither of which has run on routed
-  databases yet.
+  partition will be judged only by the sign-off run and flat timing, neither of which has run yet.
+- None of the own checks (flat timing, insertion and skew, IR sum, scan shift, targets) has run on
+  a routed database yet. Each was seen to fail on a bad input (`doc/verification.rst`), and the
+  scan shift and target checks ran on placed databases.
 - The north band is 8 um high where the plan drew 12.6 um. With the partitions at 222 x 167 um,
   the 15 um band of the first top runs left the top at 47.6% (runs T1 and T2).
 - The top has 43,028 logic cells against the 42,000 that its size check allows. The lookup's
