@@ -33,7 +33,8 @@ uncertainty; `runs/runs.rst` holds the runs. Figures from commit `0f00483` or ea
 | utilization at RTL freeze, partition | 53% | 53.1% | P4, `make targets-part` |
 | utilization at RTL freeze, top | 52% | 52.2% | T3, `make targets-top` |
 | plain channel between partition rows | <= 12 um | 10.008 um | T4, `make targets-top` |
-| SLVT share per level | <= 28% | 0% at both levels (LVT only) | P7, T4 |
+| SLVT share per level | <= 28% | 0% of 83,925 and of 61,411 cells (LVT only) | P7, T4 clock tree, `make targets-part`, `make targets-top` |
+| utilization after the clock tree (not a target) | | 55.7% and 55.8%, with 6,177 and 9,985 hold buffers | P7, T4 |
 | throughput, scaled to 8 lanes | >= 900 anchors per 1,000 cycles | 958 (479 at 4 lanes) | top bench `workload` |
 | clock insertion delay | <= 595 ps | not met: the partitions' registers are clocked at 720 ps on average, the top's at 729 ps; the partition's own tree takes about 360 ps against its 250 ps budget | T4, P6 |
 | clock skew across both levels | <= 100 ps | not met: about 110 ps inside a partition | P6 |
