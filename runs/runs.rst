@@ -5,33 +5,41 @@ Every run that decided something, newest last. Timing is at the slow corner (SS,
 5% derate and 33 ps setup uncertainty, with ideal clocks at placement and propagated clocks after. Area is standard-cell area without
 macros. Stages not reached are marked with a dash.
 
-=====  ==========================  ===============  ========  =========  ======  ========  =====  ============
-run    design                      stage            WNS (ps)  TNS (ns)   hold    overflow  DRC    cells / area
-=====  ==========================  ===============  ========  =========  ======  ========  =====  ============
-P1     partition, 8 lanes          placement        -15.7     n/a        --      --        --     127,432
-P2     partition, 4 lanes (a)      placement        -323.6    -323.7     --      --        --     101,373
-P3     partition, 4 lanes          placement        +5.2      0.0        --      --        --     76,642 / 17,433 um2
-T1     top, partitions as views    placement        +20.1     0.0        --      --        --     47,061 / 7,105 um2
-P4     partition, buffers removed  placement        +8.7      0.0        --      --        --     76,634 / 11,748 um2 (b)
-T2     top, plan's partition order placement        +14.6     0.0        --      --        --     47,061 / 7,105 um2
-T3     top, 8 um north band        placement        +27.5     0.0        --      --        --     47,061 / 7,105 um2
-P5     partition, first tree       clock tree (c)   +13.6     0.0        +0.35   --        --     83,253
-P6     partition, gate clusters    clock tree (c)   +4.1      0.0        +8.1    --        --     83,988
-P6     partition, gate clusters    global route     -389.6    n/a        -182.4  23,239    --     --
-P7     partition, density 0.50     placement        -38.2     -0.6       --      --        --     --
-P7     partition, density 0.50     clock tree (c)   -98.4     -11.5      +7.3    --        --     83,925
-P7     partition, density 0.50     global route     -252.3    -128.2     -33.9   30,234    --     --
-T4     top, P7's views             placement        -2.7      -0.01       --      --        --     49,340
-T4     top, P7's views             clock tree (c)   -5.7      0.0        +9.9    --        --     61,411
-=====  ==========================  ===============  ========  =========  ======  ========  =====  ============
+=====  ==========================  ===============  ========  =========  ======  ========  ==========  ============
+run    design                      stage            WNS (ps)  TNS (ns)   hold    overflow  DRC         cells / area
+=====  ==========================  ===============  ========  =========  ======  ========  ==========  ============
+P1     partition, 8 lanes          placement        -15.7     n/a        --      --        --          127,432
+P2     partition, 4 lanes (a)      placement        -323.6    -323.7     --      --        --          101,373
+P3     partition, 4 lanes          placement        +5.2      0.0        --      --        --          76,642 / 17,433 um2
+T1     top, partitions as views    placement        +20.1     0.0        --      --        --          47,061 / 7,105 um2
+P4     partition, buffers removed  placement        +8.7      0.0        --      --        --          76,634 / 11,748 um2 (b)
+T2     top, plan's partition order placement        +14.6     0.0        --      --        --          47,061 / 7,105 um2
+T3     top, 8 um north band        placement        +27.5     0.0        --      --        --          47,061 / 7,105 um2
+P5     partition, first tree       clock tree (c)   +13.6     0.0        +0.35   --        --          83,253
+P6     partition, gate clusters    clock tree (c)   +4.1      0.0        +8.1    --        --          83,988
+P6     partition, gate clusters    global route     -389.6    n/a        -182.4  23,239    --          --
+P7     partition, density 0.50     placement        -38.2     -0.6       --      --        --          --
+P7     partition, density 0.50     clock tree (c)   -98.4     -11.5      +7.3    --        --          83,925
+P7     partition, density 0.50     global route     -252.3    -128.2     -33.9   30,234    --          --
+T4     top, P7's views             placement        -2.7      -0.01      --      --        --          49,340
+T4     top, P7's views             clock tree (c)   -5.7      0.0        +9.9    --        --          61,411
+T4     top, P7's views             global route     -9.8      -0.1       +13.4   0         --          --
+T4     top, P7's views             detailed route   --        --         --      --        16,267 (d)  --
+=====  ==========================  ===============  ========  =========  ======  ========  ==========  ============
 
 (a) with an unfinished version of the run merge in the tree.
 (b) cell area after the scan swap.
 (c) after timing repair, with propagated clocks and placement parasitics.
 
+(d) at 40% of the second iteration, when the run was stopped; 22,159 after the first.
+
 T4 is the top placed against P7's placed views and built from its clock tree on against P7's
 clock-tree views. Its balance step took 42 delay buffers out of the top's tree, which moved the
-top's registers from 888 to 729 ps against 720 ps for the partitions' registers.
+top's registers from 888 to 729 ps against 720 ps for the partitions' registers. Its global route
+had no overflow, and repair there took setup from -137.8 to -9.8 ps with 1,333 more hold buffers.
+Its detailed route held 20 GB, and its first iteration took 29 minutes and left 22,159
+violations. The second had reached 40% with 16,267 after 17 minutes when we stopped the run,
+since the ten iterations of the first pass would not have ended within the session.
 
 Records:
 
