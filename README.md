@@ -13,8 +13,9 @@ top (`sce_top`) with four placements of one hardened partition (`sce_part`).
 have a clock tree and a global route, and the flow has stages through detailed route, final
 database, netlist, SPEF, GDS and the partition's routed views (`make signoff` runs them all). The
 partition does not meet timing and its global route overflows on M2 and M4; its first detailed
-route ran out of memory beside the top's and has not been run again, so neither level has a GDS or
-a full sign-off run yet. The top is built against the partition's clock-tree views. The front
+route ran out of memory beside the top's and has not been run again. The top's detailed route was
+stopped in its second iteration, since the first pass's ten would not have ended within the
+session. Neither level has a GDS or a full sign-off run yet. The top is built against the partition's clock-tree views. The front
 sign-off checks pass at both levels, and the RTL is frozen at commit `9b7d787` (`doc/spec.rst`,
 RTL freeze). What is open is listed below and, a row each, in `signoff/pending`.
 
@@ -29,7 +30,8 @@ uncertainty; `runs/runs.rst` holds the runs. Figures from commit `0f00483` or ea
 | setup WNS after global route, partition | >= 0 | -252.3 ps, hold -33.9 ps | P7 |
 | global route overflow, partition | 0 | 30,234 (M2 17,081, M4 13,070) | P7 |
 | setup WNS after the clock tree, top | >= 0 | -5.7 ps, hold +9.9 ps | T4 |
-| global route overflow, top | 0 | 0 | T4 |
+| global route overflow, top | 0 | 0, setup -9.8 ps and hold +13.4 ps after repair | T4 |
+| detailed route violations, top | 0 | 22,159 after the first iteration, 16,267 when stopped | T4 |
 | utilization at RTL freeze, partition | 53% | 53.1% | P4, `make targets-part` |
 | utilization at RTL freeze, top | 52% | 52.2% | T3, `make targets-top` |
 | plain channel between partition rows | <= 12 um | 10.008 um | T4, `make targets-top` |
