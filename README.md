@@ -22,7 +22,9 @@ RTL freeze). What is open is listed below and, a row each, in `signoff/pending`.
 ## Targets
 
 Placement and clock-tree figures are at the slow corner (SS, LVT first) with 5% derate and 33 ps
-uncertainty; `runs/runs.rst` holds the runs. Figures from commit `0f00483` or earlier are marked.
+uncertainty; `runs/runs.rst` holds the runs. The figures of runs P6, P7 and T4 come from the flow at
+commit `cf8a9f5`, whose stage inputs are unchanged since (P6 from the clock-tree settings of
+`bd8dd7b`). Figures from commit `0f00483` or earlier are marked.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
