@@ -236,20 +236,41 @@ model:
 include $(wildcard mk/*.mk)
 
 # SIGN-OFF
-# Both levels to GDS, the sign-off command on each (the partition first,
-# since the top's levels check reads its run), then our own checks.
-.PHONY: signoff signoff-part signoff-top
+# Both levels to GDS, the sign-off command on each, then our own checks.
+# Under make -j the partition's sign-off runs beside the top's build, and
+# the checks that read only the final databases beside the top's sign-off;
+# the top's run comes after the partition's, since its levels check reads
+# that run, and the IR sum after both. Every check runs whatever an earlier
+# one gave: each writes its exit code to build/signoff_status/, and the
+# signoff target fails if any is not 0.
+# The release run: make -j4 signoff SIGNOFF_FLAGS="--release --record".
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS_PART ?= 6
+SIGNOFF_JOBS_TOP ?= 10
+STATUS := build/signoff_status
+OWN_CHECKS := flat-timing targets-part targets-top check-pin-tables \
+  scan-shift-part scan-shift-top reset-x-part reset-x-top
+
+.PHONY: signoff signoff-part signoff-top signoff-own signoff-ir
+
 signoff-part: gds-part views-part
-	signoff run signoff/sce_part.toml
+	@mkdir -p $(STATUS)
+	signoff run signoff/sce_part.toml -j $(SIGNOFF_JOBS_PART) $(SIGNOFF_FLAGS); echo $$? > $(STATUS)/sce_part
 
-signoff-top: gds-top views-part
-	signoff run signoff/sce_top.toml
+signoff-top: gds-top views-part signoff-part
+	@mkdir -p $(STATUS)
+	signoff run signoff/sce_top.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_FLAGS); echo $$? > $(STATUS)/sce_top
 
-# Every check runs whatever an earlier one gave, and the target fails if any failed.
-signoff: gds-top views-part
-	status=0; \
-	signoff run signoff/sce_part.toml || status=1; \
-	signoff run signoff/sce_top.toml || status=1; \
-	$(MAKE) -k flat-timing targets-part targets-top ir-sum check-pin-tables \
-	  scan-shift-part scan-shift-top reset-x-part reset-x-top || status=1; \
-	exit $$status
+signoff-own: gds-top views-part
+	@mkdir -p $(STATUS)
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check; echo $$? > $(STATUS)/$$check; done
+
+signoff-ir: signoff-part signoff-top
+	$(MAKE) --no-print-directory ir-sum; echo $$? > $(STATUS)/ir-sum
+
+signoff: signoff-part signoff-top signoff-own signoff-ir
+	@status=0; for file in $(STATUS)/*; do \
+	  echo "$$(basename $$file): exit $$(cat $$file)"; [ "$$(cat $$file)" = 0 ] || status=1; done; \
+	  [ $$(ls $(STATUS) | wc -l) = 11 ] || { echo "signoff: not every check wrote its status"; status=1; }; \
+	  exit $$status
