@@ -181,6 +181,12 @@ route-top: grt-top
 	  flow/scripts/route.tcl flow/sce_top/settings.tcl flow/sce_top/clock.tcl flow/sce_top/route.tcl,\
 	  SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/route.tcl)
 
+# The two detailed routes never run side by side: the partition's peaks at
+# about 29 GB and the top's at about 20 GB, and together they ran out of the
+# machine's 47 GB (the partition's was killed by the kernel in release
+# attempt R1).
+route-top: | route-part
+
 eco-top: route-top
 	$(call stage,$(BUILD)/sce_top/eco.odb,$(BUILD)/sce_top/route.odb $(PART_CTS_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
 	  flow/scripts/eco.tcl flow/sce_top/settings.tcl flow/sce_top/clock.tcl flow/sce_top/route.tcl,\

@@ -537,6 +537,27 @@ survivors are the equivalent mutants 13, 95 and 105 and the timing-only mutant 1
 release run counts the design's bench alone, mutant 93 counts as a survivor there, and the top's
 control score is then 17 of 20 (85%).
 
+Mutant 93 in the design's bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A release run counts the design's bench alone, where mutant 93 survived. The case generator now
+plants a pair of minimizers into the last read of the ``basic`` case, at query positions 100 and
+1,400, whose hashes share bits 23:1. Their buckets fall in the two banks of one cache row. The even
+bucket is empty and the odd one holds one position on the read's diagonal, and the generator
+checks that the odd bucket's first lookup comes at least 100 lookups after the even one's and that
+the records change without its hit. Only ``basic``'s case files changed. ``bank_pairs`` stays in
+the second bench, since it is the only run in which a ``BUCKET_BITS`` write takes effect and it
+makes at least 50 pair lookups.
+
+* ``python3 model/gen_cases.py`` (case checks hold, ``top/basic reads 5 anchors 753 records 9``)
+  and ``python3 -m pytest -q model`` (44 passed).
+* ``signoff run signoff/sce_top.toml --only lock,design,bench``: ``bench 16 of 16 items passed``.
+* The same bench on a copy of the RTL with mutant 93 (bank 1's ``fill_here`` set by every fill)
+  fails ``basic`` and ``backpressure`` with ``BENCH FAIL cycle 11393: read d8de882f beat 0:
+  expected 40c305a3d8de882f last 0, seen 40c205a1d8de882f last 0``.
+* The mutant check of either level was not run again on this bench, so the scores above are still
+  those of the earlier draw.
+
 What we ran for the present draw
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

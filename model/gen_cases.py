@@ -569,6 +569,53 @@ def top_workload(rng):
     return {'index': index, 'reads': reads, 'regs': top_regs()}
 
 
+def unshift(h, shift):
+    x = h
+    for _ in range(32 // shift + 1):
+        x = h ^ x >> shift
+    return x
+
+
+def unhash32(h):
+    h = unshift(h, 16)
+    h = h * pow(2057, -1, 1 << 32) & model.MASK32
+    h = unshift(h, 4)
+    h = h * pow(5, -1, 1 << 32) & model.MASK32
+    h = unshift(h, 12)
+    return (h + 1) * pow((1 << 15) - 1, -1, 1 << 32) & model.MASK32
+
+
+def kmer_bases(code, k):
+    return [code >> 2 * (k - 1 - j) & 3 for j in range(k)]
+
+
+def small_hash_kmer(b, k):
+    # the lowest hash above bucket b whose inverse is a canonical k-mer, so that it wins its windows
+    for high in range(1 << (32 - BUCKET_BITS)):
+        h = high << BUCKET_BITS | b
+        code = unhash32(h)
+        assert model.hash32(code) == h
+        bases = kmer_bases(code, k)
+        if code >> 2 * k == 0 and model.canonical(bases, k - 1, k) == (code, 0):
+            return bases
+    return None
+
+
+def plant_row_pair(rng, bases, k, w, early, late):
+    # Two minimizers whose buckets differ only in bit 0 share one cache row, one in each bank.
+    while True:
+        even = rng.randrange(1 << BUCKET_BITS) & ~1
+        pair = [small_hash_kmer(even, k), small_hash_kmer(even | 1, k)]
+        if None in pair:
+            continue
+        planted = list(bases)
+        for q, kmer in zip((early, late), pair):
+            planted[q - k + 1:q + 1] = kmer
+        found = {q: model.bucket(h, BUCKET_BITS) for q, h, strand in model.minimizers(planted, k, w)}
+        if found.get(early) == even and found.get(late) == even | 1:
+            return planted, even
+
+
 def top_basic(rng):
     index = {}
     config = config_with()
@@ -576,10 +623,18 @@ def top_basic(rng):
              ordinary_read(rng, index, 250, config, strand=0),
              ordinary_read(rng, index, 700, config, pieces=2, strand=1)]
 
-    bases = random_bases(rng, 1500)
+    # An empty even bucket early in the read and its odd partner, with a hit on the diagonal,
+    # near the end. The odd lookup then finds the row filled by the even bucket's read.
+    bases, even = plant_row_pair(rng, random_bases(rng, 1500), 15, 10, 100, 1400)
     found = model.minimizers(bases, 15, 10)
+    for q, h, strand_m in found:
+        if model.bucket(h, BUCKET_BITS) == even:
+            index[even] = {'positions': []}
+        if model.bucket(h, BUCKET_BITS) == even | 1:
+            index[even | 1] = {'positions': [index_position(strand_m, 0, 2000000 + q)]}
     counts = [rng.randint(0, 3) for _ in found]
-    special = dict(zip(rng.sample(range(len(found)), 5), (38, 6, 7, 14, 15)))
+    free = [t for t, (q, h, strand) in enumerate(found) if model.bucket(h, BUCKET_BITS) not in index]
+    special = dict(zip(rng.sample(free, 5), (38, 6, 7, 14, 15)))
     for t, count in special.items():
         counts[t] = count
     place_hits(rng, index, found, len(bases), 15, counts, 0, [(0, 2000000)])
@@ -589,7 +644,7 @@ def top_basic(rng):
         if count == 38:
             entry['count'] = 200
     reads.append(bases)
-    return {'index': index, 'reads': reads, 'regs': top_regs()}
+    return {'index': index, 'reads': reads, 'regs': top_regs(), 'row_pair': even}
 
 
 def top_too_long(rng):
@@ -816,6 +871,18 @@ def top_checks(name, case, results):
         assert all(900 <= count <= 1024 for count in anchors) and set(causes) == {0}
     if name == 'basic':
         assert causes == [0] * 5 and anchors[:2] == [0, 0]
+        # the odd bucket is first looked up long after its even partner, and only by the last read
+        even = case['row_pair']
+        order = [[model.bucket(h, BUCKET_BITS) for h in result['lookups']]
+                 for read_id, bases, registers, result in results]
+        assert not {even, even | 1} & set(sum(order[:4], []))
+        assert order[4].index(even | 1) - order[4].index(even) >= 100
+        # without its hit the last read's records change
+        read_id, bases, registers, result = results[4]
+        index = dict(case['index'])
+        index[even | 1] = {'positions': []}
+        lookup = lambda h: ('found', index.get(model.bucket(h, BUCKET_BITS), {'positions': []})['positions'][:model.MAX_BUCKET])
+        assert model.map_read(read_id, bases, model.register_config(registers), lookup)['records'] != result['records']
     if name == 'too_long':
         assert causes == [0, 3, 0, 0, 0] and anchors[3] == 0
         assert results[3][3]['minimizers'] > 1000

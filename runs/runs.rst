@@ -66,6 +66,10 @@ P11b   partition, SRAM branches    detailed route   --        --         --     
 T7     top, trunk and H, P11b      detailed route   --        --         --      --        0           --
 P11b   partition, SRAM branches    final (h)        -15.5     -0.19      -0.2    --        0           --
 T7     top, trunk and H, P11b      final (h)        -48.6     -8.62      -18.7   --        0           --
+R1     partition, P11b rebuilt     clock tree (c)   +11.6     0.0        +12.7   --        --          --
+R1     partition, P11b rebuilt     global route (j) +8.0      0.0        +12.9   0         --          --
+R1     partition, P11b rebuilt     detailed route   --        --         --      --        killed (l)  --
+R1     top, T7 rebuilt             clock tree (c)   +8.1      0.0        +12.6   --        --          --
 =====  ==========================  ===============  ========  =========  ======  ========  ==========  ============
 
 (a) with an unfinished version of the run merge in the tree.
@@ -111,6 +115,9 @@ for the partitions' registers, 36 ps over the window's top. Its detailed route t
 on 8 threads and peaked at 22.3 GB; the violations fell from 22,607 after the first iteration to
 3,636, 2,806, 53, 4, 4 and none.
 
+(l) killed by the kernel out of memory (28.4 GB) with the top's detailed route beside it; the
+release attempt R1 stopped there.
+
 Records:
 
 * :doc:`p1_first_synthesis` (P1 to P3)
@@ -122,3 +129,4 @@ Records:
 * :doc:`p9_t6_full_pass` (second full pass: trials, stopped tries, routing and sign-off)
 * :doc:`p10_partition_floorplan` (P10: full-width macro band)
 * :doc:`p11_t7_clock_structure` (P11, P11b and T7: clock leaves, the top's trunk and H)
+* :doc:`r1_release_attempt` (R1: release attempt on a clean clone, out of memory in detailed route)

@@ -11,7 +11,7 @@ top (`sce_top`) with four placements of one hardened partition (`sce_part`).
 
 ![Routed partition (run P10)](doc/layout_part.png)
 
-**Status: not signed off.** Both levels were rebuilt this pass with a new clock structure and
+**Status: not signed off.** The figures below come from runs P11b and T7; a clean rebuild of commit `7edc003` (attempt R1) repeated them up to global route. Both levels were rebuilt this pass with a new clock structure and
 routed clean: the partition as run P11b and the top on its views as run T7
 (`runs/p11_t7_clock_structure.rst`). Neither passes sign-off yet; what is open is listed below and
 in `signoff/pending`.
@@ -111,7 +111,7 @@ command, which is the project's sign-off. Only `SIGNOFF PASS` counts as signed o
 | `make model` | runs both Murphi models (outside CI) |
 | `make place-part`, `make place-top` | synthesis, floorplan, power grid, scan and placement of a level |
 | `make gds-part`, `make views-part`, `make gds-top` | the rest of the flow: clock tree, routing, final database, netlist, SPEF, GDS and the partition's LEF and Liberty |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the own checks, each whatever an earlier one gave |
+| `make -j4 signoff` | both levels from a clean checkout to GDS, `signoff run` on each (the partition's beside the top's build), then the own checks, each whatever an earlier one gave; the release run adds `SIGNOFF_FLAGS="--release --record"` |
 | `make handoff` | the hand-off views of both levels into `build/handoff/` (`doc/integration.rst`, Hand-off views) |
 | `make pin-tables`, `make check-pin-tables` | the pin tables in `doc/` from the final databases, and their check |
 | `make eco-part`, `make eco-top` | the ECO stage on the routed database, not in the chain to `final` (see Open) |
@@ -130,12 +130,12 @@ cache folder; everything in it is rebuilt from committed files.
 
 The open items, each with its figure, are in `signoff/pending`. The main ones:
 
-- Hold at FF is not repaired in the flow. Repair loads one corner at a time: with SS and FF
-  loaded together, setup repair after global route stalled in the partition (P11b's first try),
-  and hold repair at the top did not end (T6). The ECO stage that should repair FF on the routed
-  database made no move in any of four forms (`flow/README.rst`, the run record), so it is out of
-  the chain to `final`. The partition's FF misses are on the SRAMs' write data, which need 50 ps
-  of hold.
+- Hold at FF is not repaired in the flow. The clock-tree and global-route stages repair with the
+  SS Liberty alone, and the ECO stage's repair on the routed database made no move in any of four
+  forms, so it is out of the chain to `final`. In a session of its own with only FF loaded, hold
+  repair on the partition's clock-tree database converged in 138 s, from -22.2 ps to +0.7 ps, with
+  10,603 buffers (`runs/r1_release_attempt.rst`). It is not yet a stage of the flow: setup and
+  congestion after it have not been read.
 - Setup after detailed route: -15.5 ps in the partition (29 endpoints in the run sorter) and
   -48.6 ps at the top (the index port's registers into the fetch unit), with no repair after
   routing.
@@ -149,16 +149,19 @@ The open items, each with its figure, are in `signoff/pending`. The main ones:
   (design review row C4), and the clock-gate enables fan out to every copy of their gate with no
   duplicated last gate (row C5).
 - The mutant survivors of the last draws (partition 95, 99, 107; top 13, 15, 95, 105) have
-  equivalence arguments or are timing-only, and two runs of the top's bench (`sparse`,
-  `bank_pairs`) are a second bench, since the design's bench holds twelve runs at most
-  (`doc/verification.rst`).
+  equivalence arguments or are timing-only, not formal proofs. Mutant 93 is now caught by the
+  design's own bench (`basic`), so a release run counts it; the mutant check has not been run
+  again on that bench. `sparse` and `bank_pairs` stay a second bench, since the design's bench
+  holds twelve runs at most (`doc/verification.rst`).
 - The dies moved off the outline of RTL freeze with the partition's new synthesis (partition
   222.480 x 167.940 um, top 532.224 x 356.400 um): the floorplan sizes the partition's core from
   its cell area. The die-area goals hold, but the scripts do not yet hold the outline fixed.
 - The partition's IR drop on VDD is 0.876% against 0.75%, at a leaf buffer of the new clock tree.
-- Release 1.0 from one `make signoff` on a clean checkout has not been run. Both levels take
-  about five hours to build on 8 threads each, most of it in the two detailed routes, which
-  leaves no room for a session's landing.
+- Release 1.0 has not been run to its end. Attempt R1, `make -j4 signoff SIGNOFF_FLAGS="--release
+  --record"` on a clean clone of commit `7edc003`, reproduced P11b and T7 exactly up to global
+  route, but the partition's detailed route was killed out of memory (28.4 GB) beside the top's
+  (`runs/r1_release_attempt.rst`). The Makefile now orders the two detailed routes, which makes
+  the whole chain about 6 h 15 min, more than a working session with room to land.
 - The top's sign-off ran without drc on T7 (drc takes about 80 minutes at the top); T6's drc
   passed on 389 windows.
 - The partition's rate drops from 8.0 to about 10 cycles an anchor on reads of mixed size, because
