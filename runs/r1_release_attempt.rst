@@ -14,7 +14,7 @@ Stage times
 stage                      partition             top
 =========================  ====================  ====================
 synthesis                  274 s                 130 s
-floorplan, grid, placement 521 s                 (waits for views) 647 s
+floorplan, grid, placement 525 s                 659 s
 clock tree                 292 s                 592 s
 global route with repair   2,218 s               1,817 s
 detailed route             killed after 52 min   stopped at 88 min
