@@ -7,9 +7,9 @@ the anchors are sorted, chained with Minimap2's gap cost and skip heuristic and 
 chain records on a second 64-bit AXI4-Stream. It is built in ASAP7 for a 900 MHz core clock as a
 top (`sce_top`) with four placements of one hardened partition (`sce_part`).
 
-![Routed top (run T6)](doc/layout.png)
+![Routed top (run T7)](doc/layout.png)
 
-![Routed partition (run P10)](doc/layout_part.png)
+![Routed partition (run P11b)](doc/layout_part.png)
 
 **Status: not signed off.** The figures below come from runs P11b and T7; a clean rebuild of commit `7edc003` (attempt R1) repeated them up to global route. Both levels were rebuilt this pass with a new clock structure and
 routed clean: the partition as run P11b and the top on its views as run T7
