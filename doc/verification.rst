@@ -555,8 +555,9 @@ makes at least 50 pair lookups.
 * The same bench on a copy of the RTL with mutant 93 (bank 1's ``fill_here`` set by every fill)
   fails ``basic`` and ``backpressure`` with ``BENCH FAIL cycle 11393: read d8de882f beat 0:
   expected 40c305a3d8de882f last 0, seen 40c205a1d8de882f last 0``.
-* The mutant check of either level was not run again on this bench, so the scores above are still
-  those of the earlier draw.
+* ``signoff run signoff/sce_top.toml --only mutants`` on this bench (454 s): 28 of 30 caught over
+  all modules (93.3%) and 18 of 20 in control logic (90%), survivors 13, 15, 95 and 105, as in the
+  draw above. The partition's mutant check was not run again, since its bench did not change.
 
 What we ran for the present draw
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -150,8 +150,8 @@ The open items, each with its figure, are in `signoff/pending`. The main ones:
   duplicated last gate (row C5).
 - The mutant survivors of the last draws (partition 95, 99, 107; top 13, 15, 95, 105) have
   equivalence arguments or are timing-only, not formal proofs. Mutant 93 is now caught by the
-  design's own bench (`basic`), so a release run counts it; the mutant check has not been run
-  again on that bench. `sparse` and `bank_pairs` stay a second bench, since the design's bench
+  design's own bench (`basic`), so a release run counts it; the top's mutant check on that bench
+  catches 28 of 30 and 18 of 20 (survivors 13, 15, 95, 105). `sparse` and `bank_pairs` stay a second bench, since the design's bench
   holds twelve runs at most (`doc/verification.rst`).
 - The dies moved off the outline of RTL freeze with the partition's new synthesis (partition
   222.480 x 167.940 um, top 532.224 x 356.400 um): the floorplan sizes the partition's core from
