@@ -8,6 +8,9 @@ PART_RTL ?= rtl/part
 TOP_RTL ?= rtl/top
 
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 8
+ROUTE_THREADS ?= 7
+ROUTE_OPENROAD := /usr/bin/time -v env QT_QPA_PLATFORM=offscreen SCE_THREADS=$(ROUTE_THREADS) \
+  openroad -exit -no_init -threads $(ROUTE_THREADS)
 include flow/dont_use.mk
 
 COMMON_TCL := flow/scripts/common.tcl
@@ -48,7 +51,7 @@ endef
 .PHONY: synth-part synth-top floorplan-part floorplan-top pdn-part pdn-top \
         global-place-part global-place-top place-part place-top abstract-part \
         report-part report-top ci-flow check-floorplan-part check-floorplan-top \
-        abstract-cts-part cts-part grt-part route-part final-part gds-part views-part \
+        abstract-cts-part cts-part hold-part grt-part route-part final-part gds-part views-part \
         cts-top grt-top route-top eco-part eco-top final-top gds-top picture-top picture-part
 
 # PARTITION
@@ -94,15 +97,21 @@ abstract-cts-part: cts-part abstract-part
 	    SCE_LEVEL=sce_part SCE_CORNER=$$corner SCE_VIEW_STAGE=cts $(OPENROAD) flow/scripts/abstract.tcl || exit 1; done && \
 	  cmp $(BUILD)/sce_part/sce_part.lef $(BUILD)/sce_part/sce_part_cts.lef)
 
-grt-part: cts-part
-	$(call stage,$(BUILD)/sce_part/grt.odb,$(BUILD)/sce_part/cts.odb $(COMMON_TCL) $(PART_SDC) \
+# Hold at FF, with the fast corner alone loaded (flow/scripts/hold.tcl).
+hold-part: cts-part
+	$(call stage,$(BUILD)/sce_part/hold.odb,$(BUILD)/sce_part/cts.odb $(COMMON_TCL) $(PART_SDC) \
+	  flow/scripts/hold.tcl flow/sce_part/settings.tcl flow/sce_part/clock.tcl,\
+	  SCE_LEVEL=sce_part $(OPENROAD) flow/scripts/hold.tcl)
+
+grt-part: hold-part
+	$(call stage,$(BUILD)/sce_part/grt.odb,$(BUILD)/sce_part/hold.odb $(COMMON_TCL) $(PART_SDC) \
 	  flow/scripts/grt.tcl flow/sce_part/settings.tcl flow/sce_part/clock.tcl flow/sce_part/route.tcl,\
 	  SCE_LEVEL=sce_part $(OPENROAD) flow/scripts/grt.tcl)
 
 route-part: grt-part
 	$(call stage,$(BUILD)/sce_part/route.odb,$(BUILD)/sce_part/grt.odb $(COMMON_TCL) $(PART_SDC) \
 	  flow/scripts/route.tcl flow/sce_part/settings.tcl flow/sce_part/clock.tcl flow/sce_part/route.tcl,\
-	  SCE_LEVEL=sce_part $(OPENROAD) flow/scripts/route.tcl)
+	  SCE_LEVEL=sce_part $(ROUTE_OPENROAD) flow/scripts/route.tcl)
 
 # The ECO stage on the routed database is not in the chain: its hold repair
 # made no move in ten minutes on either level (flow/README.rst).
@@ -179,13 +188,18 @@ grt-top: cts-top
 route-top: grt-top
 	$(call stage,$(BUILD)/sce_top/route.odb,$(BUILD)/sce_top/grt.odb $(PART_CTS_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
 	  flow/scripts/route.tcl flow/sce_top/settings.tcl flow/sce_top/clock.tcl flow/sce_top/route.tcl,\
-	  SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/route.tcl)
+	  SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(ROUTE_OPENROAD) flow/scripts/route.tcl)
 
-# The two detailed routes never run side by side: the partition's peaks at
-# about 29 GB and the top's at about 20 GB, and together they ran out of the
-# machine's 47 GB (the partition's was killed by the kernel in release
-# attempt R1).
+# The two detailed routes run one after the other unless ROUTES=side-by-side:
+# at 8 threads the partition's peaked at about 29 GB and the top's at about
+# 20 GB, and together they ran out of 47 GB with no swap (the partition's was
+# killed by the kernel in release attempt R1). Each detailed route runs on
+# ROUTE_THREADS threads under /usr/bin/time -v, whose peak resident size
+# ends the stage's log.
+ROUTES ?= ordered
+ifneq ($(ROUTES),side-by-side)
 route-top: | route-part
+endif
 
 eco-top: route-top
 	$(call stage,$(BUILD)/sce_top/eco.odb,$(BUILD)/sce_top/route.odb $(PART_CTS_VIEWS) $(COMMON_TCL) $(TOP_SDC) \

@@ -23,3 +23,6 @@ set sram_depth 1
 # and the SRAMs need about 50 ps of hold at every corner.
 set setup_margin 10
 set hold_margin 15
+# Hold at FF is repaired on the clock-tree database in a stage of its own
+# (flow/scripts/hold.tcl), before global route.
+set hold_fast_stage 1

@@ -24,6 +24,9 @@ set sram_depth 1
 
 set setup_margin 10
 set hold_margin 15
+# The fast-corner hold stage (flow/scripts/hold.tcl) has not been tried on
+# the top's clock-tree database, so the top goes from it to global route.
+set hold_fast_stage 0
 # Setup repair after the tree printed no row past its first in 18 minutes
 # (first try of run T7), with the worst paths on clock-gate enables that fan
 # out to every copy of their gate.

@@ -4,7 +4,9 @@ set build [file join $root build flow $level]
 set platform [file join $::env(FLOW_HOME) platforms asap7]
 source [file join $root flow $level settings.tcl]
 
-set_thread_count 8
+# Eight threads, or SCE_THREADS where a stage names its own count (the
+# detailed routes, Makefile ROUTE_THREADS).
+set_thread_count [expr {[info exists ::env(SCE_THREADS)] ? $::env(SCE_THREADS) : 8}]
 # The flow times the functional mode with the scan ports free, so that
 # the scan enable is buffered and shift paths are repaired with the rest.
 if {![info exists ::SIGNOFF_MODE]} {

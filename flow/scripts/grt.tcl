@@ -2,8 +2,9 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join $root flow $level clock.tcl]
 source [file join $root flow $level route.tcl]
 set ::clock_tree_built 1
-# Repair here sees the corners that the level names (route.tcl).
-load_stage cts $route_corners
+# Repair here sees the corners that the level names (route.tcl). A level
+# with a fast-corner hold stage (clock.tcl) starts from its database.
+load_stage [expr {$hold_fast_stage ? "hold" : "cts"}] $route_corners
 set_propagated_clock [all_clocks]
 
 # NON-DEFAULT RULES
