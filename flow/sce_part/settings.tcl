@@ -16,6 +16,9 @@ set pin_band 36.0
 set pin_layers {M4}
 set max_layer M5
 set utilization_tolerance 0.03
+# The outline of RTL freeze, which the limits hold within 1%. The top's
+# outline follows from it (flow/sce_top/floorplan.tcl).
+set die_size {222.048 167.400}
 
 # SCAN
 set scan_ports {clk {0 1 2 3}}

@@ -16,6 +16,9 @@ set spine_strip 10.0
 set pin_layers {M4 M5 M6 M7}
 set max_layer M7
 set utilization_tolerance 0.03
+# The outline of RTL freeze, which the limits hold within 1% and which the
+# partition's outline and the spine and band minimums give as well.
+set die_size {531.360 355.320}
 
 # SCAN
 set scan_ports {clk {16 17 18 19} pclk {20}}

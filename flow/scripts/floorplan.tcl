@@ -28,8 +28,17 @@ foreach inst [$block getInsts] {
 lassign [core_size $cell_area $macro_area] core_width core_height
 set core_width [expr {ceil($core_width / 0.432) * 0.432}]
 set core_height [expr {ceil($core_height / 0.54) * 0.54}]
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
+puts [format "floorplan: core for the utilization %.3f x %.3f um" $core_width $core_height]
+
+# A level with a die_size keeps the outline of RTL freeze.
+if {[info exists die_size]} {
+  lassign $die_size die_width die_height
+  set core_width [expr {$die_width - 2 * $core_margin_x}]
+  set core_height [expr {$die_height - 2 * $core_margin_y}]
+} else {
+  set die_width [expr {$core_width + 2 * $core_margin_x}]
+  set die_height [expr {$core_height + 2 * $core_margin_y}]
+}
 puts [format "floorplan: %d cells, %.1f um2 of cells (mean %.4f um2), %.1f um2 of macros" \
   $cell_count $cell_area [expr {$cell_area / $cell_count}] $macro_area]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" \

@@ -153,9 +153,9 @@ The open items, each with its figure, are in `signoff/pending`. The main ones:
   design's own bench (`basic`), so a release run counts it; the top's mutant check on that bench
   catches 28 of 30 and 18 of 20 (survivors 13, 15, 95, 105). `sparse` and `bank_pairs` stay a second bench, since the design's bench
   holds twelve runs at most (`doc/verification.rst`).
-- The dies moved off the outline of RTL freeze with the partition's new synthesis (partition
-  222.480 x 167.940 um, top 532.224 x 356.400 um): the floorplan sizes the partition's core from
-  its cell area. The die-area goals hold, but the scripts do not yet hold the outline fixed.
+- The floorplan now holds both dies at the outline of RTL freeze (222.048 x 167.400 um and
+  531.360 x 355.320 um, `die_size` in each level's settings). Runs P11b and T7 were built on the
+  earlier outline sized from the cell area (222.480 x 167.940 um and 532.224 x 356.400 um).
 - The partition's IR drop on VDD is 0.876% against 0.75%, at a leaf buffer of the new clock tree.
 - Release 1.0 has not been run to its end. Attempt R1, `make -j4 signoff SIGNOFF_FLAGS="--release
   --record"` on a clean clone of commit `7edc003`, reproduced P11b and T7 exactly up to global
