@@ -263,7 +263,11 @@ include $(wildcard mk/*.mk)
 # that run, and the IR sum after both. Every check runs whatever an earlier
 # one gave: each writes its exit code to build/signoff_status/, and the
 # signoff target fails if any is not 0.
-# The release run: make -j4 signoff SIGNOFF_FLAGS="--release --record".
+# The command refuses --record together with --release, since a release
+# compares its figures with the record. The release run is therefore
+# make -j4 signoff ROUTES=side-by-side SIGNOFF_FLAGS=--record, and then
+# signoff run signoff/NAME.toml --release --out build/signoff/release_NAME
+# on each level.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS_PART ?= 6
 SIGNOFF_JOBS_TOP ?= 10

@@ -576,6 +576,67 @@ What we ran for the present draw
   index accesses for 12035 anchors, the case states 8845``.
 * The mutated copies and the monitor copy described above.
 
+Equivalence proofs of the survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make formal-mutants`` (``tb/formal/run.sh``) proves the equivalent survivors with SymbiYosys.
+Each proof is a miter of the unit against a copy with the mutation, which ``run.sh`` writes from
+``mutation.patch`` into ``build/formal/``. Both copies leave one reset cycle in a common state
+(registers without a reset are free), and their outputs must agree in every later cycle. The
+proofs run k-induction (smtbmc with yices), with invariants of the unit asserted beside the output
+compare where induction needs them. A failed base case, a failed induction step, a crash or 1,200 s
+without a result counts as FAILED, and the script exits 1 unless every mutant is PROVED.
+
+The proofs hold in the functional mode only. Every miter ties ``test_mode`` to 0, since with it at
+1 the clock gates open in every cycle. A bounded check from reset on mutant 95 of the top with
+``test_mode`` at 1 found a difference in ``an_slot`` at step 14. Gated registers become registers
+with enables (``formalff -declockgate``). The mutated copy reads each SRAM from the original
+copy's array, and the two copies' write enable, address and data are asserted equal.
+
+===============  ==========================================  ===========  ==========================
+survivor         miter and invariants                        result       depth, time
+===============  ==========================================  ===========  ==========================
+partition 99     run former. Inserts never exceed the        PROVED       2, 127 s
+                 group, ``sorted_valid`` is a thermometer
+                 of ``inserted``, so place 31 is empty in
+                 every insert cycle
+top 95           run merge. ``update_index`` is compared     PROVED       1, 129 s
+                 only in cycles with ``update``, no
+                 ``fetch`` or ``refill_due`` outside
+                 ``MERGE``
+top 105          score store, backtracking unit and record   PROVED       1, 206 s and 9 s (two
+                 queue, compared on ``chn_*``. A register                 miters)
+                 that the extra bank 1 read can fill is
+                 compared only while its stage is valid.
+                 A second miter proves that the anchor
+                 store's outputs do not depend on
+                 ``bt_slot`` without ``bt_read``
+partition 95     store, run former and merge, with the       FAILED       1, 69 s
+                 chaining unit's ``bt_*`` signals free       (induction)
+top 13           stream 3 and the handshake's quiet count,   FAILED       1, 1 s
+                 the other quiet terms free                  (induction)
+===============  ==========================================  ===========  ==========================
+
+The two failures are in the environment of the miter, not the design. For partition 95 the
+induction step finds ``bt_read`` in the half that the run former is reading, and the mutant's
+``sort_grant[0]`` drops. A bounded check from reset with the chaining unit's signals free reaches
+the ports in five steps. The proof needs the chaining unit's guarantee that a backtracking read
+never names a half that the run former or the merge is using, which rests on invariants of most of
+the partition. For top 13 a bounded check from reset fails at step 12, with partition 3's idle
+flag held high while a read of length 0 waits in its intake. The proof needs the bound that
+``sts_idle[3]`` falls within three cycles of a beat and stays low until the credit returns. Both
+stay in the list of survivors with the arguments above, and the script exits 1 on them.
+
+``make formal-mutants-test`` runs the top 95 proof on a variant that clears ``update_index`` to 1
+instead of 0, and it fails::
+
+    top95 FAILED: merge_miter induction failed, smtbmc yices, depth 1, 48 s, first failed assertion at merge_miter.sv:104.30-104.85
+
+A bounded check of 24 steps from reset on that variant fails the output compare at step 14
+(``an_slot`` 0 against 1), so the variant is not equivalent.
+The bounded checks named in this section were single runs of the miters in ``bmc`` mode and are
+not part of ``run.sh``.
+
 Own checks of the layout
 ------------------------
 
@@ -612,6 +673,10 @@ check                                    what it measures                       
                                          against their strips, and the scan     R180, not R0 or MY`` and ``... do
                                          chains from ``scan_in`` to             not face one strip from both sides``
                                          ``scan_out``
+``make formal-mutants``                  equivalence of the survivors and       ``make formal-mutants-test``: top 95
+                                         their mutated copies by k-induction    clearing ``update_index`` to 1 gives
+                                         (see the section above)                ``top95 FAILED: merge_miter induction
+                                                                                failed``
 =======================================  =====================================  =======================================
 
 The reset check reads the RTL after slang has turned it into plain Verilog, since Icarus does not
