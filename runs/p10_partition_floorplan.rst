@@ -84,7 +84,7 @@ cells                                  86,592         85,649
 scan shift (``make scan-shift-part``)  4 of 4 chains  4 of 4 chains
 =====================================  =============  ==============
 
-The picture of P10's final database is ``doc/layout_part.png`` (``make picture-part``).
+The picture of P10's final database was ``doc/layout_part.png`` (``make picture-part``) until release run R2 drew it again.
 
 Partition sign-off (P10)
 ------------------------

@@ -70,6 +70,17 @@ R1     partition, P11b rebuilt     clock tree (c)   +11.6     0.0        +12.7  
 R1     partition, P11b rebuilt     global route (j) +8.0      0.0        +12.9   0         --          --
 R1     partition, P11b rebuilt     detailed route   --        --         --      --        killed (l)  --
 R1     top, T7 rebuilt             clock tree (c)   +8.1      0.0        +12.6   --        --          --
+R2     partition, release 1.0      clock tree (c)   +6.1      0.0        +10.3   --        --          --
+R2     partition, release 1.0      hold at FF (m)   +214.5    0.0        -11.0   --        --          --
+R2     partition, release 1.0      global route     -294.4    n/a        +16.8   0         --          --
+R2     partition, release 1.0      global route (j) +2.9      0.0        +16.3   0         --          --
+R2     partition, release 1.0      detailed route   --        --         --      --        2           --
+R2     partition, release 1.0      final (h)        -30.4     -0.45      +11.7   --        2           92,220 (i)
+R2     top, release 1.0            clock tree (c)   -38.8     -5.00      +11.9   --        --          --
+R2     top, release 1.0            global route     -64.7     n/a        -9.4    96        --          --
+R2     top, release 1.0            global route (j) +11.2     0.0        +10.6   96        --          --
+R2     top, release 1.0            detailed route   --        --         --      --        0           --
+R2     top, release 1.0            final (h)        -51.0     -1.29      -21.9   --        0           53,283 (i)
 =====  ==========================  ===============  ========  =========  ======  ========  ==========  ============
 
 (a) with an unfinished version of the run merge in the tree.
@@ -117,6 +128,8 @@ on 8 threads and peaked at 22.3 GB; the violations fell from 22,607 after the fi
 
 (l) killed by the kernel out of memory (28.4 GB) with the top's detailed route beside it; the
 release attempt R1 stopped there.
+(m) at FF with placement parasitics, after the stage's hold repair with the FF Liberty alone;
+    the setup column is FF's.
 
 Records:
 
@@ -130,3 +143,4 @@ Records:
 * :doc:`p10_partition_floorplan` (P10: full-width macro band)
 * :doc:`p11_t7_clock_structure` (P11, P11b and T7: clock leaves, the top's trunk and H)
 * :doc:`r1_release_attempt` (R1: release attempt on a clean clone, out of memory in detailed route)
+* :doc:`r2_release` (R2: release 1.0, ``make signoff`` on a clean clone of ``51928be``)

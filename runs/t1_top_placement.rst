@@ -41,6 +41,6 @@ The top's 43,028 logic cells are over the 42,000 that the size check allows, in 
 
 T1 placed the partitions in the order u_part0 southwest to u_part3 northeast. T2 and T3 use the
 plan's order (u_part0 northwest, u_part1 northeast, u_part2 southwest, u_part3 southeast). The
-picture in ``doc/layout.png`` is of T3.
+picture in ``doc/layout.png`` was of T3 at the time.
 
 Not checked: hold, the clock tree, routing, the shift mode at placement.
