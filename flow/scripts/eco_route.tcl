@@ -19,50 +19,55 @@ foreach line [split [read $report] \n] {
   }
 }
 close $report
-puts "eco_route: [llength $names] nets with violations: $names"
+
+# The router can stop with DRT-1231 on a pin of a net that was not touched,
+# and a second try in the same session starts from a design without wires.
+# The pin's nets are kept in eco_route_nets.txt, and the stage runs again
+# from the routed database with them.
+set extra_file [file join $build eco_route_nets.txt]
+if {[file exists $extra_file]} {
+  set file [open $extra_file]
+  foreach name [split [string trim [read $file]]] {
+    if {$name ne "" && $name ni $names} { lappend names $name }
+  }
+  close $file
+}
+puts "eco_route: [llength $names] nets routed again: $names"
 
 remove_fillers
 set_routing_layers -signal M2-$max_layer -clock $clock_layers
 set_global_routing_layer_adjustment M2-$max_layer $route_adjustment
-
-proc route_again {block names} {
-  global_route -start_incremental
-  foreach name $names {
-    set net [$block findNet $name]
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+global_route -start_incremental
+foreach name $names {
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
   }
-  global_route -end_incremental -allow_congestion
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+global_route -end_incremental -allow_congestion
 
 # DETAILED ROUTE
-# The router can stop with DRT-1231 on a pin of a net that was not touched.
-# That net loses its wires too, and the router runs again.
 set route_arguments [list -output_drc [file join $build eco_route_drc.rpt] \
   -droute_end_iter $route_end_iteration -or_seed 1 -verbose 1]
-route_again $block $names
 set trace [file join $build eco_route_trace.log]
-for {set attempt 0} {1} {incr attempt} {
-  if {![catch {tee -file $trace [list detailed_route {*}$route_arguments]} message]} break
+if {[catch {tee -file $trace [list detailed_route {*}$route_arguments]} message]} {
   set file [open $trace]
   set text [read $file]
   close $file
-  if {$attempt == 4 || ![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text match inst_name]} {
-    error $message
+  if {[regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text match inst_name]} {
+    set file [open $extra_file a]
+    foreach iterm [[$block findInst $inst_name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      puts $file [$net getName]
+    }
+    close $file
+    puts "eco_route: DRT-1231 on $inst_name, its nets added to $extra_file"
   }
-  set inst [$block findInst $inst_name]
-  set more {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    lappend more [$net getName]
-  }
-  puts "eco_route: DRT-1231 on $inst_name, routing again: $more"
-  route_again $block $more
+  error $message
 }
 check_antennas -report_file [file join $build eco_route_antennas.rpt]
 
