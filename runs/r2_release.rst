@@ -181,5 +181,21 @@ Trials on R2's databases after the run
   so the script now takes that pin's nets into the next try. The router holds 29 GB again in
   this ECO, since it reads the whole routed design.
 
-``signoff run --release`` on each level, against the record of this run, was started after the
-record was written.
+Release bars
+------------
+
+``signoff run signoff/NAME.toml --release --out build/signoff/release_NAME`` ran on each level in
+the clean clone after the record had been written, with the record of this run and the pending
+list of ``51928be``. Both compare their figures with the record and pass that check (15 of 15 and
+19 of 19 items), and both end in ``SIGNOFF FAIL``, since a release leaves nothing open::
+
+    SIGNOFF FAIL sce_part (not signed off): 24 passed; failed: routing, ir, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL sce_top (not signed off): 25 passed; failed: drc, slack, electrical, levels, goals; not applicable: frozen, antenna, rebuilt, faults
+
+The partition's ir fails there on the stale pending row of that commit, as in the run above.
+
+CI
+--
+
+``bash .ci/run`` on a fresh clone of ``bf006fc`` with an empty ``HOME`` passed in 1,028 s, beside
+the top's release run and the ECO trial.

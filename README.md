@@ -12,7 +12,8 @@ top (`sce_top`) with four placements of one hardened partition (`sce_part`).
 **Status: not signed off.** Release 1.0 is commit `51928be`. At that commit `make -j4 signoff`
 ran once on a clean clone with `build/` empty (run R2, `runs/r2_release.rst`) and built both
 levels to GDS in 1 h 55 min. The figures below come from that run unless a row names another.
-Neither level passes sign-off. What is open is listed below and in `signoff/pending`.
+Neither level passes sign-off: `signoff run --release` ends in `SIGNOFF FAIL` at both, with the
+figures matching the run's record. What is open is listed below and in `signoff/pending`.
 
 - The partition's FF hold is now repaired on its clock-tree database in a stage of its own, with
   the FF Liberty alone loaded. Its sign-off hold at FF went from -26.6 ps over 595 endpoints (P11b)
@@ -68,7 +69,7 @@ configurations (the pin-table check with the tables of `3f96ad6`, written from R
 | die outline | 222.048 x 167.400 and 531.360 x 355.320 um at RTL freeze, area within 1% | as at RTL freeze; areas 37,171 and 188,803 um2; top aspect 1.495 | R2, `make targets-part`, `make targets-top` |
 | logic cells | 77,000 and 47,000 in the size check | 77,902 and 47,061 at synthesis | R2 sign-off (size) |
 | front sign-off (lock, design, bench, coverage, mutants) | PASS | PASS at both levels; mutants 30/30 and 17/20 (partition), 28/30 and 18/20 (top) | R2 sign-off |
-| CI (`bash .ci/run`) from a fresh clone | passes | passed (1,380 s) | commit `1e0f3d5` |
+| CI (`bash .ci/run`) from a fresh clone | passes | passed (1,028 s) | commit `bf006fc` |
 
 ## Layout of the repository
 
