@@ -178,8 +178,15 @@ Trials on R2's databases after the run
   lose their wires and get new guides, and the router runs again. Its first try stopped after
   6 minutes of the first iteration with ``DRT-1231`` on a pin of a net that was not touched
   (``u_chain.u_backtrack.g_chain[2].stored_score[0]/SE``), as the router's notes on ECOs warn,
-  so the script now takes that pin's nets into the next try. The router holds 29 GB again in
-  this ECO, since it reads the whole routed design.
+  and a retry in the same session started from a design without wires (35,160 violations after
+  its first iteration), so it was stopped. The script now keeps the pin's nets and a new run
+  starts from the routed database with all six nets. That run passed the pin, and the router went
+  from 90 violations to 11, then 2 in each of four more iterations, in about 40 minutes on 4
+  threads with a peak of 30.4 GB. It was stopped there, so the ECO does not clear the two faults:
+  the nets of the pin corner need room, not a new route.
+
+``make -j3 handoff`` in the clean clone wrote all 18 hand-off views of both levels from R2's
+databases in 153 s.
 
 Release bars
 ------------

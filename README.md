@@ -105,7 +105,7 @@ command, which is the project's sign-off. Only `SIGNOFF PASS` counts as signed o
 | `make place-part`, `make place-top` | synthesis, floorplan, power grid, scan and placement of a level |
 | `make gds-part`, `make views-part`, `make gds-top` | the rest of the flow: clock tree, routing, final database, netlist, SPEF, GDS and the partition's LEF and Liberty |
 | `make -j4 signoff ROUTES=side-by-side` | both levels from a clean checkout to GDS, `signoff run` on each (the partition's beside the top's build), then the own checks, each whatever an earlier one gave; the release run adds `SIGNOFF_FLAGS=--record` and is followed by `signoff run signoff/NAME.toml --release --out build/signoff/release_NAME` on each level. `ROUTES=side-by-side` runs the two detailed routes together, which needs about 51 GB with swap |
-| `make handoff` | the hand-off views of both levels into `build/handoff/` (`doc/integration.rst`, Hand-off views) |
+| `make handoff` | the hand-off views of both levels into `build/handoff/` (`doc/integration.rst`, Hand-off views); on R2's databases all 18 in 153 s |
 | `make pin-tables`, `make check-pin-tables` | the pin tables in `doc/` from the final databases, and their check |
 | `make eco-part`, `make eco-top` | the ECO stage on the routed database, not in the chain to `final` (see Open) |
 | `make formal-mutants` | the equivalence proofs of the mutant survivors (`tb/formal/`) |
@@ -127,7 +127,8 @@ The open items, each with its figure, are in `signoff/pending`. The main ones:
 - Partition routing: the detailed route of R2 ended with a short of `net6689` to VDD on M4 and a
   spacing fault of `net4831` to VSS on M3 at the east pin band. Both nets are driven by FF hold
   buffers. `flow/scripts/eco_route.tcl`, which routes such nets again on the routed database, is
-  a trial and not in the chain.
+  a trial and not in the chain: on R2 it kept 2 violations over four iterations, so the corner
+  needs room rather than a new route.
 - Setup after detailed route: -30.4 ps in the partition (48 endpoints, the run merge) and
   -51.0 ps at the top, with no repair after routing. The partition's FF hold buffers cost setup
   at global route (-294.4 ps before repair, +2.9 ps after).
