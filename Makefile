@@ -52,7 +52,7 @@ endef
         global-place-part global-place-top place-part place-top abstract-part \
         report-part report-top ci-flow check-floorplan-part check-floorplan-top \
         abstract-cts-part cts-part hold-part grt-part route-part final-part gds-part views-part \
-        cts-top grt-top route-top eco-part eco-top final-top gds-top picture-top picture-part
+        cts-top hold-top grt-top route-top eco-part eco-top final-top gds-top picture-top picture-part
 
 # PARTITION
 synth-part:
@@ -180,8 +180,14 @@ cts-top: place-top abstract-cts-part
 	  flow/scripts/cts.tcl flow/scripts/clock_leaves.tcl flow/scripts/clock_trunk.tcl flow/sce_top/settings.tcl flow/sce_top/clock.tcl,\
 	  SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/cts.tcl)
 
-grt-top: cts-top
-	$(call stage,$(BUILD)/sce_top/grt.odb,$(BUILD)/sce_top/cts.odb $(PART_CTS_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
+# Hold at FF, with the fast corner alone loaded (flow/scripts/hold.tcl).
+hold-top: cts-top
+	$(call stage,$(BUILD)/sce_top/hold.odb,$(BUILD)/sce_top/cts.odb $(PART_CTS_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
+	  flow/scripts/hold.tcl flow/sce_top/settings.tcl flow/sce_top/clock.tcl,\
+	  SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/hold.tcl)
+
+grt-top: hold-top
+	$(call stage,$(BUILD)/sce_top/grt.odb,$(BUILD)/sce_top/hold.odb $(PART_CTS_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
 	  flow/scripts/grt.tcl flow/sce_top/settings.tcl flow/sce_top/clock.tcl flow/sce_top/route.tcl,\
 	  SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/grt.tcl)
 

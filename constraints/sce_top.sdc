@@ -82,13 +82,17 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # CROSSINGS
 # Request, operation, index, write data and the synchronized APB reset into
-# the core's handshake. Only the request and the reset are synchronized, and
-# the rest is held until the core acknowledges, so one core period bounds
-# them all.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] \
-  -to [get_pins {u_handshake.*/D u_handshake.*/ENA}]
+# the core. Only the request and the reset are synchronized, and the rest is
+# held until the core acknowledges, so one core period bounds them all. The
+# handshake decodes operation and index without a register (sweep_starting
+# in rtl/top/sce_top_handshake.sv), so the held values reach registers
+# beyond it, such as u_intake.s_read_tready: the bound is set on every path
+# from pclk to clk. Release run R2 bounded only the paths into u_handshake
+# and timed the others as synchronous (hold -89.0 ps at FF into
+# u_intake.s_read_tready).
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # The same paths have no hold relation across the asynchronous clocks.
-set_false_path -hold -from [get_clocks pclk] -to [get_pins {u_handshake.*/D u_handshake.*/ENA}]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # Acknowledge and response of the core's handshake into the APB registers.
 # The acknowledge is synchronized and the response held until the APB side
 # has seen it.

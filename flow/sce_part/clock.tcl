@@ -21,8 +21,12 @@ set sram_depth 1
 
 # Flat timing reads hold inside a block a few ps worse than the block alone,
 # and the SRAMs need about 50 ps of hold at every corner.
-set setup_margin 10
-set hold_margin 15
+# In release run R2, setup at SS went from +2.9 ps after repair at global
+# route to -30.4 ps at sign-off on the extracted routes, and the FF hold
+# stage's buffers left 20 scan inputs at -6.3 ps at FF: repair keeps 35 ps
+# of setup and 22 ps of hold in hand.
+set setup_margin 35
+set hold_margin 22
 # Hold at FF is repaired on the clock-tree database in a stage of its own
 # (flow/scripts/hold.tcl), before global route.
 set hold_fast_stage 1

@@ -89,4 +89,29 @@ proc place_ports {} {
   set_io_pin_constraint -pin_names $others -region right:$low-$height
   place_pins -hor_layers $pin_layers -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
     -exclude left:* -exclude top:* -exclude bottom:* -exclude right:0-$low
+
+  pin_band_keepout
+}
+
+# In release run R2 the port buffers stood east of the last M5 stripe pair
+# (VDD at 217.16, VSS at 217.36 um), under the pin band, and the FF hold
+# buffers west of it. Each port net crossed the stripes' via stacks twice,
+# and the detailed route ended with a short to VDD on M4 and a spacing fault
+# to VSS on M3 there (runs/r2_release.rst). A hard placement blockage over
+# the pin band, from the core's east edge to pin_keepout um west of it,
+# keeps every cell west of the stripes, so each port net crosses them once,
+# on its pin's layer. The rows' end caps stay outside it.
+proc pin_band_keepout {} {
+  global pin_band pin_keepout
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
+  set endcap [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
+  set right [expr {[$core xMax] - [$endcap getWidth]}]
+  set left [expr {$right - [um $pin_keepout]}]
+  set top [$core yMax]
+  set bottom [expr {[$die yMax] - [um $pin_band]}]
+  odb::dbBlockage_create $block $left $bottom $right $top
+  puts [format "floorplan: pin band keep-out %.3f to %.3f um by %.3f to %.3f um" \
+    [dbu $left] [dbu $right] [dbu $bottom] [dbu $top]]
 }

@@ -14,6 +14,9 @@ set logic_strip 22.0
 set strip_open 25.0
 set pin_band 36.0
 set pin_layers {M4}
+# Cells are kept out of the pin band east of the last M5 stripe pair
+# (flow/sce_part/floorplan.tcl).
+set pin_keepout 4.6
 set max_layer M5
 set utilization_tolerance 0.03
 # The outline of RTL freeze, which the limits hold within 1%. The top's
@@ -26,3 +29,12 @@ set scan_ports {clk {0 1 2 3}}
 # PLACEMENT
 set remove_synthesis_buffers 1
 set place_density 0.50
+
+# DESIGN REPAIR
+# repair_design works on estimated wires. In release run R2 the extracted
+# routes read slews up to 15% above what it saw (0.37 ns against the
+# 0.32 ns limit at SS on the partition's clock-gate test enables, 0.45 ns on
+# a top output buffer), so it repairs to 20% inside the slew limit and 10%
+# inside the capacitance limit.
+set slew_margin 20
+set cap_margin 10

@@ -22,11 +22,23 @@ set gate_master ICGx4_ASAP7_75t_L
 set sram_buffer_master BUFx24_ASAP7_75t_L
 set sram_depth 1
 
-set setup_margin 10
+# In release run R2, setup at SS went from +11.2 ps after repair at global
+# route to -51.0 ps at sign-off, on paths whose gates drove slews near the
+# limit; repair keeps 35 ps in hand, and design repair its slew margin
+# (settings.tcl).
+set setup_margin 35
 set hold_margin 15
-# The fast-corner hold stage (flow/scripts/hold.tcl) has not been tried on
-# the top's clock-tree database, so the top goes from it to global route.
-set hold_fast_stage 0
+# Hold at FF is repaired on the clock-tree database in a stage of its own
+# (flow/scripts/hold.tcl). Release run R2 had no such stage at the top and
+# ended at -89.0 ps at FF over 2,745 endpoints. A trial of the stage on
+# R2's clock-tree database stopped at the resizer's buffer limit (-192.8 to
+# -137.4 ps with 11,449 buffers), its worst endpoints on the crossing from
+# pclk that the constraints now bound (constraints/sce_top.sdc, CROSSINGS),
+# and it was built against partition views whose clock-to-output read 56 ps
+# late (flow/scripts/abstract.tcl). The stage may add buffers up to 30% of
+# the instances, and stops without error at that limit.
+set hold_fast_stage 1
+set hold_buffer_percent 30
 # Setup repair after the tree printed no row past its first in 18 minutes
 # (first try of run T7), with the worst paths on clock-gate enables that fan
 # out to every copy of their gate.

@@ -30,3 +30,12 @@ set remove_synthesis_buffers 0
 set place_density 0.60
 # Sites and rows; half a partition is about 2,100 sites.
 set max_displacement {2500 300}
+
+# DESIGN REPAIR
+# repair_design works on estimated wires. In release run R2 the extracted
+# routes read slews up to 15% above what it saw (0.37 ns against the
+# 0.32 ns limit at SS on the partition's clock-gate test enables, 0.45 ns on
+# a top output buffer), so it repairs to 20% inside the slew limit and 10%
+# inside the capacitance limit.
+set slew_margin 20
+set cap_margin 10

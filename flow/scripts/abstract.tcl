@@ -16,6 +16,15 @@ if {$stage eq "final"} {
 } elseif {$stage eq "cts"} {
   set ::clock_tree_built 1
   load_stage cts $corner
+  # The clock tree's wires are estimated on its own layer, as the tree stage
+  # built them (flow/scripts/cts.tcl). On the platform's default clock RC
+  # the views of release run R2 gave clock-to-output 56 ps later than the
+  # routed views at SS and FF, and the top was balanced and its hold
+  # repaired against them. On R2's clock-tree database this estimate gave
+  # clock-to-output within 0.4 ps (FF) and 4.6 ps (SS) of the routed views
+  # on average, and the clock tree paths within 9 ps.
+  source [file join $root flow $level clock.tcl]
+  set_wire_rc -clock -layer $clock_layer
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set file_name ${level}_cts_$corner

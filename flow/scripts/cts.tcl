@@ -92,7 +92,7 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1 -include_internal_latency
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 estimate_parasitics -placement
 if {![info exists cts_repair_options]} { set cts_repair_options {} }

@@ -37,7 +37,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file [file join $build grt_congestion_design.rpt]

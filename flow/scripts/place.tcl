@@ -11,7 +11,7 @@ foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} { repair_tie_fanout $
 # DESIGN REPAIR
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # At the top, repair can put a repeater over a partition, far from any row.
 if {[info exists max_displacement]} {
   detailed_placement -max_displacement $max_displacement
