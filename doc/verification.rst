@@ -611,21 +611,42 @@ top 105          score store, backtracking unit and record   PROVED       1, 206
                  A second miter proves that the anchor
                  store's outputs do not depend on
                  ``bt_slot`` without ``bt_read``
-partition 95     store, run former and merge, with the       FAILED       1, 69 s
-                 chaining unit's ``bt_*`` signals free       (induction)
-top 13           stream 3 and the handshake's quiet count,   FAILED       1, 1 s
-                 the other quiet terms free                  (induction)
+top 13           stream 3, the handshake's quiet count and   PROVED       1, 1 s and 1 s (two
+                 partition 3's intake with its reset and                  miters)
+                 ``sts_idle`` registers. The credits are
+                 conserved (four among stream, ring,
+                 ``seq_``, intake and return), and from the
+                 fourth ``IDLE`` cycle with credits out
+                 ``sts_idle[3]`` is 0. A second proof on the
+                 staging ring and dispatcher gives what the
+                 miter assumes of them: stream 3 is granted
+                 only while it requests, starts only when
+                 ready, and its ring data arrives three
+                 cycles after each grant
+partition 95     store, run former and merge, with the       FAILED       1, 10 s
+                 chaining unit's ``bt_*`` signals free. Read (induction)
+                 data compared where the run former, the
+                 merge or ``bt_anchor`` uses it
 ===============  ==========================================  ===========  ==========================
 
-The two failures are in the environment of the miter, not the design. For partition 95 the
-induction step finds ``bt_read`` in the half that the run former is reading, and the mutant's
-``sort_grant[0]`` drops. A bounded check from reset with the chaining unit's signals free reaches
-the ports in five steps. The proof needs the chaining unit's guarantee that a backtracking read
-never names a half that the run former or the merge is using, which rests on invariants of most of
-the partition. For top 13 a bounded check from reset fails at step 12, with partition 3's idle
-flag held high while a read of length 0 waits in its intake. The proof needs the bound that
-``sts_idle[3]`` falls within three cycles of a beat and stays low until the credit returns. Both
-stay in the list of survivors with the arguments above, and the script exits 1 on them.
+The top 13 proof assumes one thing of the environment that no proof gives: every core reset lasts
+at least three cycles. The partition takes its reset two cycles after the stream, and a reset of
+one or two cycles could leave credits in flight. The Resets section of the specification holds
+``rst_n`` low for at least three ``pclk`` periods, which is 27 ``clk`` cycles at the constraints'
+periods. Without this assumption, or without the ring's guarantee, bounded checks of the miter
+fail, and a cover run reached the mutant's quiet count running ahead by 4 with stream 3 idle and
+credits out.
+
+The partition 95 failure is in the environment of the miter, not the design. The induction step
+finds ``bt_read`` in the half that the run former is reading (``front_half``), and the mutant's
+``sort_grant[0]`` drops, so ``u_run.word_issue`` differs. With the chaining unit's guarantee
+assumed (in a cycle with ``bt_read``, the run former and the merge are idle or in the other half)
+the miter proved at depth 1 in 577 s, but nothing proves that guarantee yet, so it is not in the
+miter. Proving it needs two invariants across most of the partition: the run former's counts stay
+fixed after the store leaves seeding, which holds only if the top returns results for open tags
+alone, and the merge sends exactly ``rd_count`` anchors before the chaining unit marks a read
+chained. Partition 95 stays in the list of survivors with the argument above, and the script exits
+1 on it.
 
 ``make formal-mutants-test`` runs the top 95 proof on a variant that clears ``update_index`` to 1
 instead of 0, and it fails::

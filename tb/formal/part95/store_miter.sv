@@ -220,6 +220,43 @@ module store_miter (
     if (check) assert (gold_ports == gate_ports);
   end
 
+  // EVEN MACROS
+  // The mutant's extra read changes an even macro's read data, which must then go unused.
+  logic              front_half;
+  logic              merge_half;
+  logic              merge_busy;
+  logic [1:0][127:0] gold_read;
+  logic [1:0][127:0] gate_read;
+  logic              run_macro;
+  logic              merge_macro;
+
+  assign front_half = gold.g_store.u_store.front_half;
+  assign merge_half = gold.g_store.u_store.merge_half;
+  assign merge_busy = gold.u_merge.state != 2'd0;
+  assign gold_read[0] = gold.g_store.u_store.g_macro[0].u_sram.u_macro.rd_out;
+  assign gold_read[1] = gold.g_store.u_store.g_macro[2].u_sram.u_macro.rd_out;
+  assign gate_read[0] = gate.g_store.u_store.g_macro[0].u_sram.u_macro.rd_out;
+  assign gate_read[1] = gate.g_store.u_store.g_macro[2].u_sram.u_macro.rd_out;
+  assign run_macro = gold.u_run.read_macro;
+  assign merge_macro = gold.u_merge.next_index[1];
+
+  always_comb begin
+    if (check) begin
+      if (gold.u_run.read_pending && !run_macro) assert (gold_read[front_half] == gate_read[front_half]);
+      if (gold.u_merge.load_pending) assert (gold_read[merge_half] == gate_read[merge_half]);
+      if (gold.u_merge.fetch && !merge_macro) assert (gold_read[merge_half] == gate_read[merge_half]);
+      if (!gold.g_store.u_store.backtrack_place[1]) begin
+        assert (gold_read[gold.g_store.u_store.backtrack_half] == gate_read[gold.g_store.u_store.backtrack_half]);
+      end
+      assert (gold.u_run.state != 2'd3 && gold.u_merge.state != 2'd3);
+      if (!merge_busy) begin
+        assert (!gold.u_merge.load_pending && !gold.u_merge.fetch && !gold.u_merge.update && !gold.u_merge.refill_due);
+      end
+      if (gold.u_merge.load_pending) assert (gold.u_merge.state == 2'd1);
+      if (gold.u_merge.fetch || gold.u_merge.refill_due) assert (gold.u_merge.state == 2'd2);
+    end
+  end
+
   `include "registers.svh"
 
 endmodule

@@ -18,7 +18,7 @@ module quiet_side #(
   input  logic [63:0] data,
   input  logic        data_last,
   input  logic        seq_credit,
-  input  logic        others_quiet,      // every other term of engine_quiet
+  input  logic        others_quiet,
   input  logic        apb_rst_n,
   input  logic        request,
   input  logic [1:0]  request_op,
@@ -107,8 +107,10 @@ module quiet_miter (
   input logic        data_valid,
   input logic [63:0] data,
   input logic        data_last,
-  input logic        seq_credit,
-  input logic        others_quiet,
+  input logic        rest_quiet,        // the terms of engine_quiet other than stream 3 and partition 3
+  input logic        read_allowed,
+  input logic        advance,
+  input logic        rest_idle,         // the terms of partition 3's sts_idle other than its intake
   input logic        apb_rst_n,
   input logic        request,
   input logic [1:0]  request_op,
@@ -127,6 +129,11 @@ module quiet_miter (
 
   logic [222:0] gold_ports;
   logic [222:0] gate_ports;
+  logic         seq_credit;
+  logic         sts_idle;
+  logic         others_quiet;
+
+  assign others_quiet = rest_quiet && sts_idle;
 
   quiet_side #(.MUTANT(1'b0)) gold (
     .clk, .rst_n, .start, .start_entry, .start_length, .start_word, .header0, .header1, .grant, .data_valid, .data,
@@ -141,6 +148,36 @@ module quiet_miter (
     .image_seed, .image_chain0, .image_chain1, .image_table_base, .image_bucket_bits, .sweep_busy, .reads,
     .anchors, .counters_settled, .ports(gate_ports)
   );
+
+  // PARTITION 3, WIRED AS IN THE TOP
+  // The intake is the partition's own. Its other idle terms, read_allowed and advance are left free.
+  logic part_rst_n;
+  logic reset_n;
+  logic part_sts_idle;
+
+  always_ff @(posedge clk) begin
+    part_rst_n <= rst_n;
+    reset_n <= part_rst_n;
+  end
+
+  sce_part_intake u_intake (
+    .clk, .rst_n(reset_n), .test_mode(1'b0), .seq_valid(gold.seq_valid), .seq_data(gold.seq_data), .seq_credit,
+    .read_allowed, .read_start(), .queue_empty(), .intake_idle(), .read_id(), .read_length(), .kmer_length(),
+    .window_length(), .max_dist(), .band(), .max_skip(), .gap_scale(), .min_score(), .advance, .group_valid(),
+    .group_first(), .group_last(), .group_position(), .group_bases()
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      part_sts_idle <= 1'b1;
+    end else begin
+      part_sts_idle <= u_intake.queue_empty && u_intake.intake_idle && rest_idle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sts_idle <= part_sts_idle;
+  end
 
   // RESET AND TIE
 
@@ -163,14 +200,143 @@ module quiet_miter (
     if (check) assert (gold_ports == gate_ports);
   end
 
-  // ENGINE IDLE COUNT
+  // The partition takes its reset two cycles after the stream, so a core reset of one or two cycles
+  // could leave credits in flight. The specification holds the rst_n pin low for three pclk periods
+  // (27 cycles), so every core reset here lasts at least three cycles.
+  logic [2:0] reset_history = 3'b111;
+  logic       settled;
 
-  // The mutant's stream is quiet whenever the design's is, so its count runs ahead. Both must
-  // stay below eight or agree.
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst_n};
+  end
+
+  assign settled = reset_history[0] || reset_history == 3'b000;
+
+  always_comb begin
+    assert (cycle != 2'd3);
+    if (cycle == 2'd0) assert (reset_history == 3'b111);
+    if (cycle == 2'd1) assert (reset_history == 3'b110);
+    if (!reset_history[0] && reset_history[1]) assume (!rst_n);
+    if (reset_history[1:0] == 2'b00 && reset_history[2]) assume (!rst_n);
+  end
+
+  // RING AND DISPATCH
+  // Proved by dispatch_guarantee on the staging ring and the dispatcher.
+  logic granted1;
+  logic granted2;
+  logic granted3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      granted1 <= 1'b0;
+      granted2 <= 1'b0;
+      granted3 <= 1'b0;
+    end else begin
+      granted1 <= grant;
+      granted2 <= granted1;
+      granted3 <= granted2;
+    end
+  end
+
   always_comb begin
     if (check) begin
-      assert (gold.u_handshake.quiet_count <= gate.u_handshake.quiet_count);
-      assert (gold.u_handshake.quiet_count[3] == gate.u_handshake.quiet_count[3]);
+      assume (!grant || gold.g_stream.u_stream.request);
+      assume (data_valid == granted3);
+      assume (!start || gold.g_stream.u_stream.ready);
+    end
+  end
+
+  // STREAM 3
+  localparam logic [2:0] IDLE = 3'd0;
+  localparam logic [2:0] HEADER0 = 3'd1;
+  localparam logic [2:0] HEADER1 = 3'd2;
+  localparam logic [2:0] BASE = 3'd3;
+  localparam logic [2:0] DRAIN = 3'd4;
+
+  logic [2:0] state;
+  logic [2:0] credits;
+  logic       draining;
+  logic [2:0] idle_age;
+  logic [4:0] in_flight;
+
+  assign state = gold.g_stream.u_stream.state;
+  assign credits = gold.g_stream.u_stream.credit_count;
+  assign draining = gold.g_stream.u_stream.drain_count;
+  assign in_flight = 5'(credits) + 5'(granted1) + 5'(granted2) + 5'(granted3) + 5'(gold.seq_valid)
+                     + 5'(u_intake.queue_count) + 5'(seq_credit);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state != IDLE) begin
+      idle_age <= 3'd0;
+    end else if (idle_age != 3'd7) begin
+      idle_age <= idle_age + 3'd1;
+    end
+  end
+
+  always_comb begin
+    if (check) begin
+      assert (part_rst_n == reset_history[0]);
+      if (!reset_history[0]) begin
+        assert (state == IDLE && credits == 3'd4 && !gold.seq_valid);
+        assert (!granted1 && !granted2 && !granted3);
+      end
+      if (cycle == 2'd2) assert (reset_n == reset_history[1]);
+      if (idle_age >= 3'd1) assert (reset_history[0]);
+      if (idle_age >= 3'd2) assert (reset_history[1]);
+      if (idle_age >= 3'd3) assert (reset_history[2]);
+      assert (state <= DRAIN);
+      if (granted1) assert (state == BASE || (state == DRAIN && draining));
+      if (granted2) assert (state == BASE || state == DRAIN);
+      if (granted3) assert (state == BASE || state == DRAIN || (state == IDLE && idle_age == 3'd0));
+      if (state == HEADER0) assert (credits >= 3'd2);
+      if (state == HEADER1) assert (credits >= 3'd1);
+      if (state == IDLE && idle_age >= 3'd2) assert (!gold.seq_valid);
+    end
+  end
+
+  // CREDITS
+  // Every credit is with the stream, in the ring, on seq_, in the receive queue or on its way back.
+  always_comb begin
+    if (check && settled) begin
+      assert (in_flight == 5'd4);
+      if (!reset_n) begin
+        assert (credits == 3'd4 && u_intake.queue_count == '0 && !seq_credit);
+      end
+    end
+  end
+
+  // PARTITION IDLE
+  // Four cycles after the stream returns to IDLE every beat still out is in the receive queue.
+  always_comb begin
+    if (check) begin
+      if (seq_credit) assert (!part_sts_idle);
+      if (state == IDLE && idle_age >= 3'd3 && credits != 3'd4) assert (!part_sts_idle);
+      if (state == IDLE && idle_age >= 3'd4 && credits != 3'd4) assert (!sts_idle);
+    end
+  end
+
+  // ENGINE IDLE COUNT
+
+  // The mutant's stream is quiet whenever the design's is, so its count runs ahead, by at most
+  // five, and only while stream 3 waits for credits or in the cycle after.
+  logic [3:0] gold_count;
+  logic [3:0] gate_count;
+
+  assign gold_count = gold.u_handshake.quiet_count;
+  assign gate_count = gate.u_handshake.quiet_count;
+
+  always_comb begin
+    if (check) begin
+      assert (gold_count <= gate_count);
+      assert (gold_count[3] == gate_count[3]);
+      if (state == IDLE && credits != 3'd4) begin
+        assert (gold_count == 4'd0);
+        assert (idle_age >= 3'd5 ? gate_count == 4'd0 : gate_count <= 4'(idle_age));
+      end
+      if (gold_count != gate_count) begin
+        assert (gold_count == 4'd0 && gate_count <= 4'd5);
+        assert (state != IDLE || credits != 3'd4 || !sts_idle);
+      end
     end
   end
 

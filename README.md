@@ -28,8 +28,9 @@ figures matching the run's record. What is open is listed below and in `signoff/
   (a `tool:` row).
   Flat timing across both levels reads setup -51.0 ps, hold -89.0 ps at FF, insertion 720.2 ps
   against 595 and skew 127.3 ps against 100.
-- The mutant survivors partition 99 and top 95 and 105 are proved equivalent in the functional
-  mode (`make formal-mutants`); partition 95 and top 13 are not yet proved.
+- The mutant survivors partition 99 and top 13, 95 and 105 are proved equivalent in the
+  functional mode (`make formal-mutants`), top 13 under the specification's minimum reset length.
+  Partition 95 is not yet proved.
 
 The RTL was frozen at commit `9b7d787`. One change followed, with its reason in `doc/spec.rst`
 (RTL freeze): the select unit's windows are packed arrays, so that synthesis keeps a register per
@@ -144,9 +145,10 @@ The open items, each with its figure, are in `signoff/pending`. The main ones:
 - The partition's minimum input delays are still 0 against the partitions' mean clock arrival
   (design review row C4), and the clock-gate enables fan out to every copy of their gate with no
   duplicated last gate (row C5).
-- Mutant survivors: partition 95 and top 13 have equivalence arguments, and their proofs fail on
-  the miters' free environment (`doc/verification.rst`); partition 107 and top 15 change only the
-  cycle in which an output appears. `sparse` and `bank_pairs` stay a second bench, since the
+- Mutant survivors: partition 95 has an equivalence argument, and its proof fails on the miter's
+  free environment, since the chaining unit's guarantee that it needs is not proved
+  (`doc/verification.rst`); partition 107 and top 15 change only the cycle in which an output
+  appears. `sparse` and `bank_pairs` stay a second bench, since the
   design's bench holds twelve runs at most.
 - The partition's rate drops from 8.0 to about 10 cycles an anchor on reads of mixed size, because
   every contested claim holds backtracking for about 13 cycles.
