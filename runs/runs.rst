@@ -81,6 +81,18 @@ R2     top, release 1.0            global route     -64.7     n/a        -9.4   
 R2     top, release 1.0            global route (j) +11.2     0.0        +10.6   96        --          --
 R2     top, release 1.0            detailed route   --        --         --      --        0           --
 R2     top, release 1.0            final (h)        -51.0     -1.29      -21.9   --        0           53,283 (i)
+R3     partition, closure          clock tree (c)   +19.1     0.0        +14.7   --        --          --
+R3     partition, closure          hold at FF (m)   +230.7    0.0        -6.9    --        --          --
+R3     partition, closure          global route     -97.7     n/a        +27.1   0         --          --
+R3     partition, closure          global route (j) -30.1     -0.50      +24.9   0         --          --
+R3     partition, closure          detailed route   --        --         --      --        0           --
+R3     partition, closure          final (h)        -45.7     -0.79      +19.3   --        0           101,091 (i)
+R3     top, closure                clock tree (c)   +2.5      0.0        +13.2   --        --          --
+R3     top, closure                hold at FF (m)   +171.0    0.0        -6.4    --        --          --
+R3     top, closure                global route     -187.3    n/a        +5.0    0         --          --
+R3     top, closure                global route (j) +8.9      0.0        +17.1   0         --          --
+R3     top, closure                detailed route   --        --         --      --        0           --
+R3     top, closure                final (h)        -41.4     -1.97      +4.1    --        0           62,782 (i)
 =====  ==========================  ===============  ========  =========  ======  ========  ==========  ============
 
 (a) with an unfinished version of the run merge in the tree.
@@ -144,3 +156,4 @@ Records:
 * :doc:`p11_t7_clock_structure` (P11, P11b and T7: clock leaves, the top's trunk and H)
 * :doc:`r1_release_attempt` (R1: release attempt on a clean clone, out of memory in detailed route)
 * :doc:`r2_release` (R2: release 1.0, ``make signoff`` on a clean clone of ``51928be``)
+* :doc:`r3_closure` (R3: closure run, ``make signoff`` on a clean clone of ``50493a0``)
