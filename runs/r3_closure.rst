@@ -88,3 +88,96 @@ The final database reads setup -41.4 ps and hold +4.1 ps at SS. The worst path r
 ``u_lookup.u_index.beat_id[1]`` (clocked at 671.3 ps, on the north band's branch) to
 ``u_lookup.u_result.positions[19]`` (545.7 ps), so 126 ps of the top's skew works against it,
 and its last net has 313 ps of slew at the flop.
+
+Sign-off
+--------
+
+The sign-off runs used the pending list of ``50493a0``, which still held R2's rows. A check that
+now passes under a pending row fails with ``remove the row``, as the partition's routing and lvs
+and the top's drc did. Those rows are removed since. The partition::
+
+    SIGNOFF FAIL sce_part (not signed off): 23 passed; failed: routing, ir, lvs; open: slack, electrical
+
+=====================  =====================================================================
+check                  result
+=====================  =====================================================================
+routing, lvs           pass; fail only on R2's pending rows
+slack (open)           setup -45.7 ps at SS (82 endpoints); hold -6.7 ps at FF on one
+                       endpoint (score bank 2 ``addr_in[2]``), met at SS and TT
+electrical (open)      14 pins over the slew limit at SS and TT, 43 at FF (R2: 292, 112 and
+                       129); 0.519 ns at SS on the two loads of ``_095374_`` (store macro 3's
+                       write data), the rest the run sorter's clock-gate test enables
+ir (fail)              0.887% on VDD, 0.848% on VSS against 0.75% (R2: 0.704%)
+goals                  PASS: the die's area now reads from the layout figures
+drc, mutants           PASS
+=====================  =====================================================================
+
+The top::
+
+    SIGNOFF FAIL sce_top (not signed off): 22 passed; failed: ir, drc, clocks; open: slack, electrical, levels, goals
+
+=====================  =====================================================================
+check                  result
+=====================  =====================================================================
+drc                    its own items pass; fails only on R2's pending row
+slack (open)           setup -41.4 ps at SS (211 endpoints); hold -1.4 ps at SS, -14.8 ps at
+                       TT and -27.5 ps at FF (189 endpoints, ``m_idx_rdata`` into
+                       ``u_lookup.u_index.beat_data``)
+electrical (open)      15 pins over the slew limit at SS (0.401 ns on ``input328/Y``), 2 at TT,
+                       7 at FF (R2: 410, 60 and 72)
+clocks (fail)          port-register skew 74.9 ps at SS against 55.6 ps, with
+                       ``u_lookup.u_index.beat_last`` at 644.2 ps against a mean of 569.3 ps
+ir (fail)              2.255% on VDD against 2.25% (R2: 2.073%)
+goals (open)           ``die_aspect`` is the formula ``width_um / height_um``, and the command
+                       writes ``die_width_um`` and ``die_height_um``
+levels (open)          the partition's run fails
+lvs, routing, rtl      PASS
+=====================  =====================================================================
+
+Flat timing and own checks
+--------------------------
+
+``make flat-timing`` on the final netlists and SPEF of both levels (SS 4.3 min, FF 4.0 min)::
+
+    setup SS      -81.1       -5241.9     541   path delay 480.5, clk -81.1, pclk 4515.0
+    hold  SS       13.3           0.0       0   clk 13.3, pclk 25.1
+    hold  FF      -20.7       -1099.0     169   clk -20.7, pclk 13.4
+    insertion, clk port to any sink               686.9    595  over
+    skew across both levels                       130.3    100  over
+    skew inside u_part0                            66.1     40  over
+    spread of the partition clock pins             14.2     15
+
+The worst setup path runs from ``scan_in[10]`` through the top's input buffer ``input316``
+(214 ps of slew, 325 ps of wire to ``u_part2``) and four of the partition's hold buffers. The
+top was built against the partition's clock-tree views, which are written before the hold stage,
+so it saw that input without them. The partition budgets hold at all four placements, with at
+least 28.1 ps left inside a partition.
+
+================================  =======================================================
+check                             result
+================================  =======================================================
+``make scan-shift-part``, -top    PASS, 4 of 4 and 21 of 21 chains
+``make reset-x-part``, -top       PASS
+``make targets-part``, -top       PASS (SLVT 0%, final utilization 59.9% and 55.8%)
+``make check-pin-tables``         FAIL on the tables of ``51928be``: the pin places moved by up
+                                  to 6.4 um within the band. Written again from R3 since
+``make flat-timing``              FAIL, figures above
+``make ir-sum``                   FAIL, 3.143% per rail (0.887% + 2.255%) against 3%
+================================  =======================================================
+
+The partition's SRAMs stand +5.9 to +40.5 ps after their partition's register mean in flat
+timing. On R3's clock-tree database with the clock layer's RC the partition's registers spread
+from 264.2 to 345.4 ps at SS (mean 317.9 ps) and its SRAMs from 333.1 to 350.2 ps.
+
+The sign-off command wrote its record into the clone's ``runs/signoff.csv``. The committed record
+stays R2's, the release's.
+
+What R3 leaves for the next run
+-------------------------------
+
+* Take the partition's hold margin back to 15 ps, now that the estimate is not pessimistic, and
+  repair the SRAM pins' hold next to the macro rather than at the launching register.
+* Write the partition's clock-tree views from the hold stage's database.
+* Buffer the high-fanout selects as trees, or duplicate ``u_anchor.write_valid`` where the report
+  shows it.
+* Clock the index port's registers from a branch that lands with the other port registers.

@@ -7,27 +7,27 @@ the anchors are sorted, chained with Minimap2's gap cost and skip heuristic and 
 chain records on a second 64-bit AXI4-Stream. It is built in ASAP7 for a 900 MHz core clock as a
 top (`sce_top`) with four placements of one hardened partition (`sce_part`).
 
-![Routed top with its four partitions (release run R2)](doc/layout.png)
+![Routed top with its four partitions (closure run R3)](doc/layout.png)
 
-**Status: not signed off.** Release 1.0 is commit `51928be`. At that commit `make -j4 signoff`
-ran once on a clean clone with `build/` empty (run R2, `runs/r2_release.rst`) and built both
-levels to GDS in 1 h 55 min. The figures below come from that run unless a row names another.
-Neither level passes sign-off: `signoff run --release` ends in `SIGNOFF FAIL` at both, with the
-figures matching the run's record. What is open is listed below and in `signoff/pending`.
+**Status: not signed off.** Release 1.0 is commit `51928be`, recorded by run R2
+(`runs/r2_release.rst`). The figures below come from the later closure run R3 unless a row names
+another: `make -k -j4 signoff ROUTES=side-by-side` on a clean clone of commit `50493a0` with
+`build/` empty (`runs/r3_closure.rst`), which built both levels to GDS in 1 h 45 min and ran every
+check to the end in 2 h 50 min. Both levels end in `SIGNOFF FAIL`. What is open is listed below and
+in `signoff/pending`.
 
-- The partition's FF hold is now repaired on its clock-tree database in a stage of its own, with
-  the FF Liberty alone loaded. Its sign-off hold at FF went from -26.6 ps over 595 endpoints (P11b)
-  to -6.3 ps over 20 scan inputs, and its static IR drop now passes (0.704% on VDD).
-- The partition's detailed route ended with 2 violations at the east pin band, where hold
-  buffers crowd the ports' buffers, so its routing and lvs checks fail on them. Setup is -30.4 ps
-  at SS.
-- Both dies are held at the outline of RTL freeze.
-- The top's sign-off passes 24 checks, and its drc fails only on the partition's M4 short, seen
-  through the partition's GDS at three of its four placements. Slack, electrical and levels are
-  open, and the goals check cannot read the die's aspect, which `make targets-top` checks instead
-  (a `tool:` row).
-  Flat timing across both levels reads setup -51.0 ps, hold -89.0 ps at FF, insertion 720.2 ps
-  against 595 and skew 127.3 ps against 100.
+- Closed by R3: the partition's detailed route converged to 0 violations, so its routing and lvs
+  checks pass and the top's drc passes. A placement blockage keeps cells out of the pin band east
+  of the last M5 stripe pair, where R2's route left a short to VDD.
+- Improved in R3: the partition's clock-tree views and both hold stages now estimate the tree's
+  wires on the clock layer (R2's views read clock-to-output 56 ps late). Hold at FF is -27.5 ps
+  over 189 endpoints at the top (R2: -89.0 ps over 2,745) and -6.7 ps on one endpoint in the
+  partition. Slew misses at SS fell from 292 to 14 (partition) and 410 to 15 (top). Flat timing
+  meets the partition budgets at all four placements.
+- Worse in R3: the partition's hold stage, with a 22 ps margin, added 17,049 buffers. Partition
+  setup fell to -45.7 ps and its IR drop rose to 0.887%, over 0.75%, and the summed drop to
+  3.143%, over 3%. The top's port-register skew (74.9 ps against 55.6) and IR drop (2.255%
+  against 2.25%) now miss by small amounts.
 - The mutant survivors partition 99 and top 13, 95 and 105 are proved equivalent in the
   functional mode (`make formal-mutants`), top 13 under the specification's minimum reset length.
   Partition 95 is not yet proved.
@@ -40,36 +40,40 @@ that RTL.
 ## Targets
 
 Figures are at the slow corner (SS, LVT first) with 5% derate and 33 ps uncertainty unless a
-corner is named; `runs/runs.rst` holds the runs. R2 is the release run at commit `51928be`: the
-flow of that commit built both levels, and the sign-off runs and own checks ran with its
-configurations (the pin-table check with the tables of `3f96ad6`, written from R2's databases).
+corner is named; `runs/runs.rst` holds the runs. R3 is the closure run at commit `50493a0`: the
+flow of that commit built both levels on a clean clone, and the sign-off runs and own checks ran
+with its configurations and pending list (the pin-table check with the tables of `51928be`, since
+written again from R3's databases). R2 is release 1.0 at commit `51928be`.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| global route overflow | 0 | 0 in the partition, 96 at the top after three rounds (T7: 0) | R2 |
-| detailed route violations | 0 | 2 in the partition (31 iterations), 0 at the top (seven) | R2 |
-| setup and hold, partition alone, extracted | >= 0 | setup -30.4 ps at SS (48 endpoints); hold met at SS and TT, -6.3 ps at FF (20 endpoints) | R2 sign-off |
-| setup and hold, top against the partition's views, extracted | >= 0 | setup -51.0 ps at SS (97 endpoints); hold -33.9 ps at SS, -62.0 ps at TT, -89.0 ps at FF (2,745 endpoints) | R2 sign-off |
-| setup WNS, both levels flat, extracted | >= 0 | -51.0 ps at SS (293 endpoints); P11b + T7: -48.6 ps | R2, `make flat-timing` |
-| hold WNS, both levels flat, extracted | >= 0 | -51.2 ps at SS, -89.0 ps at FF (3,039 endpoints) | R2, `make flat-timing` |
-| clock insertion delay | <= 595 ps | 720.2 ps (P11b + T7: 731.6 ps) | R2, `make flat-timing` |
-| clock skew across both levels, one derate | <= 100 ps | 127.3 ps (205.3 ps with early and late); P11b + T7: 132.4 ps | R2, `make flat-timing` |
-| skew inside a partition | <= 40 ps | 67.3 ps (P11b: 61.5 ps) | R2, `make flat-timing` |
-| partition clock pins: spread, trunk | <= 15 ps, <= 290 ps | 11.2 ps, 338.1 to 349.3 ps | R2, `make flat-timing` |
-| partition pin to its sinks | <= 290 ps | 321.7 to 322.1 ps | R2, `make flat-timing` |
-| top sinks against the partitions' mean | 0 to 30 ps under | -10.1 to +93.4 ps | R2, `make flat-timing` |
-| SRAM clock pins after their registers' mean | 0 to +30 ps | +8.0 to +38.9 ps | R2, `make flat-timing` |
-| partition budget (461 ps inside) at all four placements | met | missed at `u_part1` on `seq_data[26]`, 482.1 ps | R2, `make flat-timing` |
+| global route overflow | 0 | 0 at both levels (R2: 96 at the top) | R3 |
+| detailed route violations | 0 | 0 at both levels, 15 iterations (partition) and 8 (top); R2: 2 in the partition | R3 |
+| setup and hold, partition alone, extracted | >= 0 | setup -45.7 ps at SS (82 endpoints; R2: -30.4 ps); hold met at SS and TT, -6.7 ps at FF (1 endpoint; R2: 20) | R3 sign-off |
+| setup and hold, top against the partition's views, extracted | >= 0 | setup -41.4 ps at SS (211 endpoints); hold -1.4 ps at SS, -14.8 ps at TT, -27.5 ps at FF (189 endpoints; R2: -89.0 ps over 2,745) | R3 sign-off |
+| setup WNS, both levels flat, extracted | >= 0 | -81.1 ps at SS (541 endpoints; R2: -51.0 ps) | R3, `make flat-timing` |
+| hold WNS, both levels flat, extracted | >= 0 | +13.3 ps at SS, -20.7 ps at FF (169 endpoints; R2: -89.0 ps over 3,039) | R3, `make flat-timing` |
+| clock insertion delay | <= 595 ps | 686.9 ps (R2: 720.2 ps) | R3, `make flat-timing` |
+| clock skew across both levels, one derate | <= 100 ps | 130.3 ps (203.8 ps with early and late); R2: 127.3 ps | R3, `make flat-timing` |
+| skew inside a partition | <= 40 ps | 66.1 ps (R2: 67.3 ps) | R3, `make flat-timing` |
+| partition clock pins: spread, trunk | <= 15 ps, <= 290 ps | 14.2 ps, 337.0 to 351.2 ps | R3, `make flat-timing` |
+| partition pin to its sinks | <= 290 ps | 325.4 to 326.1 ps | R3, `make flat-timing` |
+| top sinks against the partitions' mean | 0 to 30 ps under | -72.6 to +57.7 ps (R2: -10.1 to +93.4 ps) | R3, `make flat-timing` |
+| SRAM clock pins after their registers' mean | 0 to +30 ps | +5.9 to +40.5 ps | R3, `make flat-timing` |
+| partition budget (461 ps inside) at all four placements | met | met, at least 28.1 ps left (R2: missed at `u_part1`) | R3, `make flat-timing` |
+| port-register skew at the top | <= 55.6 ps (5%) | 74.9 ps at SS (R2: passed) | R3 sign-off (clocks) |
 | utilization at RTL freeze | 53%, 52% | 53.1% (P4), 52.2% (T3) | `make targets-part`, `make targets-top` |
-| SLVT share per level | <= 28% | 0% of 92,220 (partition) and of 53,283 cells (top), LVT only | R2, `make targets-part`, `make targets-top` |
-| utilization on the final database (figure) | -- | 57.7% (partition), 53.7% (top) | R2 |
-| scan shift through every chain | all pass | 4 of 4 (partition), 21 of 21 (top with four partitions) | R2, `make scan-shift-part`, `make scan-shift-top` |
+| SLVT share per level | <= 28% | 0% of 101,091 (partition) and of 62,782 cells (top), LVT only | R3, `make targets-part`, `make targets-top` |
+| utilization on the final database (figure) | -- | 59.9% (partition), 55.8% (top) | R3 |
+| scan shift through every chain | all pass | 4 of 4 (partition), 21 of 21 (top with four partitions) | R3, `make scan-shift-part`, `make scan-shift-top` |
 | throughput, scaled to 8 lanes | >= 900 anchors per 1,000 cycles | 958 (479 at 4 lanes); 972 at 1.36 anchors per index access (run `sparse`) | top bench `workload`, `sparse` |
-| static IR drop per rail, summed over both levels | <= 3% | 2.777% on each rail (0.704% + 2.073%); P11b + T7: 1.836% | R2 sign-off, `make ir-sum` |
-| static IR drop, partition alone | <= 0.75% | 0.704% on VDD, 0.615% on VSS (P11b: 0.876%) | R2 sign-off |
-| die outline | 222.048 x 167.400 and 531.360 x 355.320 um at RTL freeze, area within 1% | as at RTL freeze; areas 37,171 and 188,803 um2; top aspect 1.495 | R2, `make targets-part`, `make targets-top` |
-| logic cells | 77,000 and 47,000 in the size check | 77,902 and 47,061 at synthesis | R2 sign-off (size) |
-| front sign-off (lock, design, bench, coverage, mutants) | PASS | PASS at both levels; mutants 30/30 and 17/20 (partition), 28/30 and 18/20 (top) | R2 sign-off |
+| static IR drop per rail, summed over both levels | <= 3% | 3.143% (0.887% + 2.255%); R2: 2.777% | R3 sign-off, `make ir-sum` |
+| static IR drop, partition alone | <= 0.75% | 0.887% on VDD, 0.848% on VSS (R2: 0.704%) | R3 sign-off |
+| static IR drop, top alone | <= 2.25% | 2.255% on VDD (R2: 2.073%) | R3 sign-off |
+| slew and capacitance | none over | 14 pins over the slew limit at SS (partition), 15 (top); none over capacitance (R2: 292 and 410) | R3 sign-off |
+| die outline | 222.048 x 167.400 and 531.360 x 355.320 um at RTL freeze, area within 1% | as at RTL freeze; areas 37,171 and 188,803 um2; top aspect 1.495 | R3, sign-off goals (partition), `make targets-top` |
+| logic cells | 77,000 and 47,000 in the size check | 77,902 and 47,061 at synthesis | R3 sign-off (size) |
+| front sign-off (lock, design, bench, coverage, mutants) | PASS | PASS at both levels; mutants 30/30 and 17/20 (partition), 28/30 and 18/20 (top) | R3 sign-off |
 | CI (`bash .ci/run`) from a fresh clone | passes | passed (1,028 s) | commit `bf006fc` |
 
 ## Layout of the repository
@@ -125,23 +129,25 @@ cache folder; everything in it is rebuilt from committed files.
 
 The open items, each with its figure, are in `signoff/pending`. The main ones:
 
-- Partition routing: the detailed route of R2 ended with a short of `net6689` to VDD on M4 and a
-  spacing fault of `net4831` to VSS on M3 at the east pin band. Both nets are driven by FF hold
-  buffers. `flow/scripts/eco_route.tcl`, which routes such nets again on the routed database, is
-  a trial and not in the chain: on R2 it kept 2 violations over four iterations, so the corner
-  needs room rather than a new route.
-- Setup after detailed route: -30.4 ps in the partition (48 endpoints, the run merge) and
-  -51.0 ps at the top, with no repair after routing. The partition's FF hold buffers cost setup
-  at global route (-294.4 ps before repair, +2.9 ps after).
-- Hold at FF at the top: -89.0 ps over 2,745 endpoints. A trial of the partition's FF hold stage
-  on the top's clock-tree database stopped at the resizer's buffer limit with scan inputs left,
-  which follow the top tree's spread, so the top's hold waits for its clock structure.
-- Electrical: 292 pins over the slew limit in the partition and 410 at the top at SS, led by the
-  test enable of the clock-gate copies.
-- Clock: insertion 720.2 ps against 595, skew 127.3 ps against 100 and 67.3 ps inside a partition
-  against 40. The partition's SRAMs are clocked up to 100 ps after its earliest registers, so a
-  read from a store macro into the run sorter loses that much setup. The top's sinks land up to
-  93 ps above the partitions' mean.
+- Setup after detailed route: -45.7 ps in the partition and -41.4 ps at the top, with no repair
+  after routing. In the partition the worst paths run into the store macros' address and data
+  pins, through FF hold buffers placed for the SRAMs' 50 ps hold and through chains of single
+  slew buffers on high-fanout selects (`u_anchor.write_valid`). Global route read -30.1 ps after
+  repair there, against +40.9 ps with placement parasitics on the same database.
+- The partition's hold margin of 22 ps, set in R3 against R2's pessimistic estimate, put 17,049
+  hold buffers in with the corrected one. They cost the partition's setup and IR drop, and through
+  it the summed IR drop (3.143% against 3%). The next run takes the margin back.
+- The partition's clock-tree views, which the top is built against, are written before the
+  partition's hold stage, so the top does not see the hold buffers behind the partition's scan
+  inputs. Flat setup is -81.1 ps on `scan_in[10]` into `u_part2` for that reason.
+- Hold at FF at the top: -27.5 ps over 189 endpoints, led by the index port's read data into
+  registers on the north band's late branch, which also fails the port-register skew (74.9 ps).
+- Electrical: 14 pins over the slew limit in the partition and 15 at the top at SS.
+- Clock: insertion 686.9 ps against 595, skew 130.3 ps against 100 and 66.1 ps inside a partition
+  against 40. The top's sinks spread from 72.6 ps under the partitions' mean (cache banks) to
+  57.7 ps over it (index port).
+- The die-aspect goal reads figures named `width_um` and `height_um`, which the sign-off command
+  writes as `die_width_um` and `die_height_um`, so it stays open; `make targets-top` reads 1.495.
 - The partition's minimum input delays are still 0 against the partitions' mean clock arrival
   (design review row C4), and the clock-gate enables fan out to every copy of their gate with no
   duplicated last gate (row C5).
