@@ -90,9 +90,9 @@ cts-part: place-part
 	  flow/scripts/cts.tcl flow/scripts/clock_leaves.tcl flow/sce_part/settings.tcl flow/sce_part/clock.tcl,\
 	  SCE_LEVEL=sce_part $(OPENROAD) flow/scripts/cts.tcl)
 
-abstract-cts-part: cts-part abstract-part
-	$(call stage,$(BUILD)/sce_part/sce_part_cts_slow.lib,$(BUILD)/sce_part/cts.odb $(COMMON_TCL) $(PART_SDC) \
-	  flow/scripts/abstract.tcl flow/sce_part/settings.tcl,\
+abstract-cts-part: hold-part abstract-part
+	$(call stage,$(BUILD)/sce_part/sce_part_cts_slow.lib,$(BUILD)/sce_part/hold.odb $(COMMON_TCL) $(PART_SDC) \
+	  flow/scripts/abstract.tcl flow/sce_part/settings.tcl flow/sce_part/clock.tcl,\
 	  for corner in slow typical fast; do \
 	    SCE_LEVEL=sce_part SCE_CORNER=$$corner SCE_VIEW_STAGE=cts $(OPENROAD) flow/scripts/abstract.tcl || exit 1; done && \
 	  cmp $(BUILD)/sce_part/sce_part.lef $(BUILD)/sce_part/sce_part_cts.lef)

@@ -22,11 +22,14 @@ set sram_depth 1
 # Flat timing reads hold inside a block a few ps worse than the block alone,
 # and the SRAMs need about 50 ps of hold at every corner.
 # In release run R2, setup at SS went from +2.9 ps after repair at global
-# route to -30.4 ps at sign-off on the extracted routes, and the FF hold
-# stage's buffers left 20 scan inputs at -6.3 ps at FF: repair keeps 35 ps
-# of setup and 22 ps of hold in hand.
+# route to -30.4 ps at sign-off on the extracted routes, so repair keeps
+# 35 ps of setup in hand. Hold keeps 10 ps: with the clock layer's RC the
+# hold stage's estimate at FF came within 0.3 ps of sign-off in closure run
+# R3, where a 22 ps margin put 16,666 of its endpoints under repair and
+# 17,049 buffers in (3,816 endpoints lie under 10 ps on R3's clock-tree
+# database).
 set setup_margin 35
-set hold_margin 22
+set hold_margin 10
 # Hold at FF is repaired on the clock-tree database in a stage of its own
 # (flow/scripts/hold.tcl), before global route.
 set hold_fast_stage 1

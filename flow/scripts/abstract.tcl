@@ -15,7 +15,12 @@ if {$stage eq "final"} {
   set file_name ${level}_$corner
 } elseif {$stage eq "cts"} {
   set ::clock_tree_built 1
-  load_stage cts $corner
+  # The views come from the hold stage's database where the level has one,
+  # so that the top sees the hold buffers behind the ports. In closure run
+  # R3 they came from the tree's, and flat setup missed by 81.1 ps on a
+  # partition scan input behind four hold buffers that the top had not seen.
+  source [file join $root flow $level clock.tcl]
+  load_stage [expr {$hold_fast_stage ? "hold" : "cts"}] $corner
   # The clock tree's wires are estimated on its own layer, as the tree stage
   # built them (flow/scripts/cts.tcl). On the platform's default clock RC
   # the views of release run R2 gave clock-to-output 56 ps later than the
@@ -23,7 +28,6 @@ if {$stage eq "final"} {
   # repaired against them. On R2's clock-tree database this estimate gave
   # clock-to-output within 0.4 ps (FF) and 4.6 ps (SS) of the routed views
   # on average, and the clock tree paths within 9 ps.
-  source [file join $root flow $level clock.tcl]
   set_wire_rc -clock -layer $clock_layer
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
