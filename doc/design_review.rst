@@ -182,7 +182,8 @@ run.
        figure with the early and late derates.
      - The flat script now reports both (commit ``b44dd23``), with the specification's split (40,
        15 and 30 ps). On P11b and T7: 132.4 ps under the late derate and 211.4 ps with early and
-       late, 61.5 ps inside a partition, 1.7 ps between the partition pins; not met.
+       late, 61.5 ps inside a partition, 1.7 ps between the partition pins; not met. Closure run R3:
+       130.3 ps and 203.8 ps, 66.1 ps inside a partition, 14.2 ps between the pins; not met.
    * - C2
      - SRAM clock pins at the depth of the clock gates are clocked before the flops that write
        them.
@@ -195,6 +196,7 @@ run.
        after the registers' mean; the buffer now stands level with the clock pin (P11b). Flat
        timing on P11b and T7: the SRAMs +0.3 to +33.7 ps after their partition's register mean.
        Hold at FF misses on store macro 3's write data (-26.6 ps in the partition's sign-off).
+       Closure run R3: +5.9 to +40.5 ps, and hold at FF misses on one SRAM address pin by 6.7 ps.
    * - C3
      - Top sinks on early taps of the trunk would need long delay chains to come down to the
        partitions' arrival.
@@ -206,7 +208,9 @@ run.
        with 4 and 5 buffers at their heads. Trial on one return branch: the top's registers spread
        over 115 ps, the index port's at the northeast corner the latest, which the band's own
        branch answers. Flat timing on P11b and T7: the top's sinks -0.8 to +104.0 ps from the
-       partitions' mean, the latest a staging SRAM; hold at FF -89.6 ps, not met.
+       partitions' mean, the latest a staging SRAM; hold at FF -89.6 ps, not met. Closure run R3,
+       balanced against corrected partition views: -72.6 to +57.7 ps, the index port's registers
+       the latest; flat hold at FF -20.7 ps, not met.
    * - C4
      - Once the boundary flops sit at the pins, every port from the top to a partition is a hold
        path between the two trees.
@@ -218,6 +222,8 @@ run.
      - Not built. The top's boundary registers hang on the return branches with the rest of its
        sinks, and the partition's minimum input delay is still 0. Flat timing on P11b and T7 meets
        the partition budgets at all four placements; hold at FF is not met (-89.6 ps worst).
+       Closure run R3 meets the budgets at all four placements and reads flat hold at FF -20.7 ps;
+       the minimum input delay is still 0.
    * - C5
      - A clock-gate enable fans out to every clone of its gate.
      - serious
