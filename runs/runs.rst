@@ -93,6 +93,10 @@ R3     top, closure                global route     -187.3    n/a        +5.0   
 R3     top, closure                global route (j) +8.9      0.0        +17.1   0         --          --
 R3     top, closure                detailed route   --        --         --      --        0           --
 R3     top, closure                final (h)        -41.4     -1.97      +4.1    --        0           62,782 (i)
+R4     partition, hold margin 10   clock tree (c)   +19.1     0.0        +3.7    --        --          --
+R4     partition, hold margin 10   hold at FF (m)   +230.7    0.0        +1.5    --        --          --
+R4     partition, hold margin 10   global route     -104.6    n/a        +7.9    0         --          --
+R4     partition, hold margin 10   global route (j) -24.8     -0.25      +11.0   0         --          --
 =====  ==========================  ===============  ========  =========  ======  ========  ==========  ============
 
 (a) with an unfinished version of the run merge in the tree.
@@ -157,3 +161,4 @@ Records:
 * :doc:`r1_release_attempt` (R1: release attempt on a clean clone, out of memory in detailed route)
 * :doc:`r2_release` (R2: release 1.0, ``make signoff`` on a clean clone of ``51928be``)
 * :doc:`r3_closure` (R3: closure run, ``make signoff`` on a clean clone of ``50493a0``)
+* :doc:`r4_partition` (R4: the partition again from R3's placement, hold margin 10 ps)
