@@ -70,7 +70,9 @@ runs from ``u_anchor.write_valid[0]`` to ``u_store.g_macro[2]``'s ``addr_in[2]``
 
 The SRAM's 50 ps hold requirement draws hold buffers onto its address and data paths, and
 ``repair_design`` buffers the high-fanout selects as chains of single buffers rather than trees.
-Both cost setup that repair at global route could not take back.
+Both cost setup that repair at global route could not take back. The partition's IR drop rose
+too, but partition run R4 reads the same drop with a third of the hold buffers, so they are not
+its cause (``runs/r4_partition.rst``).
 
 Top
 ---
@@ -175,8 +177,8 @@ stays R2's, the release's.
 What R3 leaves for the next run
 -------------------------------
 
-* Take the partition's hold margin back to 15 ps, now that the estimate is not pessimistic, and
-  repair the SRAM pins' hold next to the macro rather than at the launching register.
+* Take the partition's hold margin back, now that the estimate is not pessimistic, and repair
+  the SRAM pins' hold next to the macro rather than at the launching register (R4 tried 10 ps).
 * Write the partition's clock-tree views from the hold stage's database.
 * Buffer the high-fanout selects as trees, or duplicate ``u_anchor.write_valid`` where the report
   shows it.

@@ -97,6 +97,8 @@ R4     partition, hold margin 10   clock tree (c)   +19.1     0.0        +3.7   
 R4     partition, hold margin 10   hold at FF (m)   +230.7    0.0        +1.5    --        --          --
 R4     partition, hold margin 10   global route     -104.6    n/a        +7.9    0         --          --
 R4     partition, hold margin 10   global route (j) -24.8     -0.25      +11.0   0         --          --
+R4     partition, hold margin 10   detailed route   --        --         --      --        0           --
+R4     partition, hold margin 10   final (h)        -35.7     -0.44      0.0     --        0           87,948
 =====  ==========================  ===============  ========  =========  ======  ========  ==========  ============
 
 (a) with an unfinished version of the run merge in the tree.

@@ -24,10 +24,15 @@ in `signoff/pending`.
   over 189 endpoints at the top (R2: -89.0 ps over 2,745) and -6.7 ps on one endpoint in the
   partition. Slew misses at SS fell from 292 to 14 (partition) and 410 to 15 (top). Flat timing
   meets the partition budgets at all four placements.
-- Worse in R3: the partition's hold stage, with a 22 ps margin, added 17,049 buffers. Partition
-  setup fell to -45.7 ps and its IR drop rose to 0.887%, over 0.75%, and the summed drop to
-  3.143%, over 3%. The top's port-register skew (74.9 ps against 55.6) and IR drop (2.255%
-  against 2.25%) now miss by small amounts.
+- Worse in R3: the partition's hold stage, with a 22 ps margin, added 17,049 buffers, and
+  partition setup fell to -45.7 ps. The partition's IR drop rose to 0.887%, over 0.75%, and the
+  summed drop to 3.143%, over 3%. The top's port-register skew (74.9 ps against 55.6) and IR
+  drop (2.255% against 2.25%) now miss by small amounts.
+- Partition run R4 (`runs/r4_partition.rst`) built the partition again from R3's placement with
+  a 10 ps hold margin: 5,649 hold buffers, setup -35.7 ps, hold -18.8 ps at FF on 17 SRAM
+  write-data pins, and `SIGNOFF OPEN` (every failure on the pending list: ir, slack,
+  electrical). Its IR drop is R3's (0.889%), so the hold buffers do not explain the rise. The top
+  was not built again on it.
 - The mutant survivors partition 99 and top 13, 95 and 105 are proved equivalent in the
   functional mode (`make formal-mutants`), top 13 under the specification's minimum reset length.
   Partition 95 is not yet proved.
@@ -50,6 +55,7 @@ written again from R3's databases). R2 is release 1.0 at commit `51928be`.
 | global route overflow | 0 | 0 at both levels (R2: 96 at the top) | R3 |
 | detailed route violations | 0 | 0 at both levels, 15 iterations (partition) and 8 (top); R2: 2 in the partition | R3 |
 | setup and hold, partition alone, extracted | >= 0 | setup -45.7 ps at SS (82 endpoints; R2: -30.4 ps); hold met at SS and TT, -6.7 ps at FF (1 endpoint; R2: 20) | R3 sign-off |
+| setup and hold, partition alone, hold margin 10 ps | >= 0 | setup -35.7 ps at SS (39 endpoints); hold -1.1 ps at SS, -5.2 ps at TT, -18.8 ps at FF (17 endpoints) | R4 sign-off (commit `a507223`) |
 | setup and hold, top against the partition's views, extracted | >= 0 | setup -41.4 ps at SS (211 endpoints); hold -1.4 ps at SS, -14.8 ps at TT, -27.5 ps at FF (189 endpoints; R2: -89.0 ps over 2,745) | R3 sign-off |
 | setup WNS, both levels flat, extracted | >= 0 | -81.1 ps at SS (541 endpoints; R2: -51.0 ps) | R3, `make flat-timing` |
 | hold WNS, both levels flat, extracted | >= 0 | +13.3 ps at SS, -20.7 ps at FF (169 endpoints; R2: -89.0 ps over 3,039) | R3, `make flat-timing` |
@@ -68,7 +74,7 @@ written again from R3's databases). R2 is release 1.0 at commit `51928be`.
 | scan shift through every chain | all pass | 4 of 4 (partition), 21 of 21 (top with four partitions) | R3, `make scan-shift-part`, `make scan-shift-top` |
 | throughput, scaled to 8 lanes | >= 900 anchors per 1,000 cycles | 958 (479 at 4 lanes); 972 at 1.36 anchors per index access (run `sparse`) | top bench `workload`, `sparse` |
 | static IR drop per rail, summed over both levels | <= 3% | 3.143% (0.887% + 2.255%); R2: 2.777% | R3 sign-off, `make ir-sum` |
-| static IR drop, partition alone | <= 0.75% | 0.887% on VDD, 0.848% on VSS (R2: 0.704%) | R3 sign-off |
+| static IR drop, partition alone | <= 0.75% | 0.887% on VDD, 0.848% on VSS (R4: 0.861% and 0.889%; R2: 0.704%) | R3 sign-off |
 | static IR drop, top alone | <= 2.25% | 2.255% on VDD (R2: 2.073%) | R3 sign-off |
 | slew and capacitance | none over | 14 pins over the slew limit at SS (partition), 15 (top); none over capacitance (R2: 292 and 410) | R3 sign-off |
 | die outline | 222.048 x 167.400 and 531.360 x 355.320 um at RTL freeze, area within 1% | as at RTL freeze; areas 37,171 and 188,803 um2; top aspect 1.495 | R3, sign-off goals (partition), `make targets-top` |
@@ -135,8 +141,12 @@ The open items, each with its figure, are in `signoff/pending`. The main ones:
   slew buffers on high-fanout selects (`u_anchor.write_valid`). Global route read -30.1 ps after
   repair there, against +40.9 ps with placement parasitics on the same database.
 - The partition's hold margin of 22 ps, set in R3 against R2's pessimistic estimate, put 17,049
-  hold buffers in with the corrected one. They cost the partition's setup and IR drop, and through
-  it the summed IR drop (3.143% against 3%). The next run takes the margin back.
+  hold buffers in with the corrected one and cost setup. R4 took the margin to 10 ps: setup
+  -35.7 ps, led by a clock-gate enable that fans out to every copy of its gate (row C5), and 17
+  SRAM write-data pins miss hold at FF by up to 18.8 ps.
+- IR drop: the partition reads 0.86 to 0.89% in R3 and R4 against 0.75% (R2: 0.704% at the same
+  power), at a clock leaf buffer near (99.2, 75.6) um, and the cause is not yet found. The summed
+  drop is 3.143% against 3%, and the top's 2.255% against 2.25%.
 - The partition's clock-tree views, which the top is built against, are written before the
   partition's hold stage, so the top does not see the hold buffers behind the partition's scan
   inputs. Flat setup is -81.1 ps on `scan_in[10]` into `u_part2` for that reason.
