@@ -80,7 +80,7 @@ written again from R3's databases). R2 is release 1.0 at commit `51928be`.
 | die outline | 222.048 x 167.400 and 531.360 x 355.320 um at RTL freeze, area within 1% | as at RTL freeze; areas 37,171 and 188,803 um2; top aspect 1.495 | R3, sign-off goals (partition), `make targets-top` |
 | logic cells | 77,000 and 47,000 in the size check | 77,902 and 47,061 at synthesis | R3 sign-off (size) |
 | front sign-off (lock, design, bench, coverage, mutants) | PASS | PASS at both levels; mutants 30/30 and 17/20 (partition), 28/30 and 18/20 (top) | R3 sign-off |
-| CI (`bash .ci/run`) from a fresh clone | passes | passed (1,028 s) | commit `bf006fc` |
+| CI (`bash .ci/run`) from a fresh clone | passes | passed (888 s) | commit `a533608` |
 
 ## Layout of the repository
 
