@@ -51,8 +51,8 @@ endef
 .PHONY: synth-part synth-top floorplan-part floorplan-top pdn-part pdn-top \
         global-place-part global-place-top place-part place-top abstract-part \
         report-part report-top ci-flow check-floorplan-part check-floorplan-top \
-        abstract-cts-part cts-part hold-part grt-part route-part final-part gds-part views-part \
-        cts-top hold-top grt-top route-top eco-part eco-top final-top gds-top picture-top picture-part
+        abstract-cts-part cts-part hold-part grt-part grt-hold-part route-part final-part gds-part views-part \
+        cts-top hold-top grt-top grt-hold-top route-top eco-part eco-top final-top gds-top picture-top picture-part
 
 # PARTITION
 synth-part:
@@ -108,8 +108,14 @@ grt-part: hold-part
 	  flow/scripts/grt.tcl flow/sce_part/settings.tcl flow/sce_part/clock.tcl flow/sce_part/route.tcl,\
 	  SCE_LEVEL=sce_part $(OPENROAD) flow/scripts/grt.tcl)
 
-route-part: grt-part
-	$(call stage,$(BUILD)/sce_part/route.odb,$(BUILD)/sce_part/grt.odb $(COMMON_TCL) $(PART_SDC) \
+# Hold at FF again on the global routes, FF alone loaded (flow/scripts/grt_hold.tcl).
+grt-hold-part: grt-part
+	$(call stage,$(BUILD)/sce_part/grt_hold.odb,$(BUILD)/sce_part/grt.odb $(COMMON_TCL) $(PART_SDC) \
+	  flow/scripts/grt_hold.tcl flow/sce_part/settings.tcl flow/sce_part/clock.tcl flow/sce_part/route.tcl,\
+	  SCE_LEVEL=sce_part $(OPENROAD) flow/scripts/grt_hold.tcl)
+
+route-part: grt-hold-part
+	$(call stage,$(BUILD)/sce_part/route.odb,$(BUILD)/sce_part/grt_hold.odb $(COMMON_TCL) $(PART_SDC) \
 	  flow/scripts/route.tcl flow/sce_part/settings.tcl flow/sce_part/clock.tcl flow/sce_part/route.tcl,\
 	  SCE_LEVEL=sce_part $(ROUTE_OPENROAD) flow/scripts/route.tcl)
 
@@ -191,8 +197,13 @@ grt-top: hold-top
 	  flow/scripts/grt.tcl flow/sce_top/settings.tcl flow/sce_top/clock.tcl flow/sce_top/route.tcl,\
 	  SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/grt.tcl)
 
-route-top: grt-top
-	$(call stage,$(BUILD)/sce_top/route.odb,$(BUILD)/sce_top/grt.odb $(PART_CTS_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
+grt-hold-top: grt-top
+	$(call stage,$(BUILD)/sce_top/grt_hold.odb,$(BUILD)/sce_top/grt.odb $(PART_CTS_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
+	  flow/scripts/grt_hold.tcl flow/sce_top/settings.tcl flow/sce_top/clock.tcl flow/sce_top/route.tcl,\
+	  SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/grt_hold.tcl)
+
+route-top: grt-hold-top
+	$(call stage,$(BUILD)/sce_top/route.odb,$(BUILD)/sce_top/grt_hold.odb $(PART_CTS_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
 	  flow/scripts/route.tcl flow/sce_top/settings.tcl flow/sce_top/clock.tcl flow/sce_top/route.tcl,\
 	  SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(ROUTE_OPENROAD) flow/scripts/route.tcl)
 

@@ -33,3 +33,6 @@ set hold_margin 10
 # Hold at FF is repaired on the clock-tree database in a stage of its own
 # (flow/scripts/hold.tcl), before global route.
 set hold_fast_stage 1
+# Hold at FF again after global route (flow/scripts/grt_hold.tcl), with the
+# margin of the hold stage.
+set route_hold_margin $hold_margin

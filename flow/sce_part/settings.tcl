@@ -38,3 +38,7 @@ set place_density 0.50
 # inside the capacitance limit.
 set slew_margin 20
 set cap_margin 10
+# At global route the margin is wider. In run R4 the test enable of 40 clock
+# gates (one BUFx24, a net of about 40 by 55 um) read 245 ps at SS on the
+# global routes' parasitics and 332 ps extracted, 36% more, against 320 ps.
+set route_slew_margin 30

@@ -43,3 +43,6 @@ set hold_buffer_percent 30
 # (first try of run T7), with the worst paths on clock-gate enables that fan
 # out to every copy of their gate.
 set cts_repair_options {-skip_gate_cloning}
+# Hold at FF again after global route (flow/scripts/grt_hold.tcl), with the
+# margin of the hold stage.
+set route_hold_margin $hold_margin

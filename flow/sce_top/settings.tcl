@@ -9,6 +9,8 @@ set growth 0.04
 set core_margin_x 0.864
 set core_margin_y 1.08
 set halo 2.16
+# The supply grid's keep-out round a partition (flow/sce_top/pdn.tcl).
+set pdn_partition_halo 1.08
 set partition_channel 10.0
 set band_minimum 8.0
 set index_span 60.0
@@ -39,3 +41,7 @@ set max_displacement {2500 300}
 # inside the capacitance limit.
 set slew_margin 20
 set cap_margin 10
+# At global route the margin is wider. In run R4 the test enable of 40 clock
+# gates (one BUFx24, a net of about 40 by 55 um) read 245 ps at SS on the
+# global routes' parasitics and 332 ps extracted, 36% more, against 320 ps.
+set route_slew_margin 30

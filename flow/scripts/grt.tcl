@@ -37,7 +37,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# Against the global routes' parasitics, with the level's route_slew_margin
+# (settings.tcl) where it names one.
+set margin [expr {[info exists route_slew_margin] ? $route_slew_margin : $slew_margin}]
+repair_design -slew_margin $margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file [file join $build grt_congestion_design.rpt]

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join $root flow $level clock.tcl]
 source [file join $root flow $level route.tcl]
 set ::clock_tree_built 1
-load_stage grt
+load_stage grt_hold
 set_propagated_clock [all_clocks]
 
 # DETAILED ROUTE
