@@ -20,3 +20,5 @@ set ndr_nets {}
 # DETAILED ROUTE
 # The router's iterations count from 0, and it stops once none is left.
 set route_end_iteration 30
+# Two rounds of setup repair at global route (flow/scripts/grt.tcl).
+set route_setup_rounds 2

@@ -13,3 +13,5 @@ set ndr_nets {clk clknet_trunk_* clknet_leg_*}
 # The router's iterations count from 0, and it stops once none is left.
 # Run T5 ended with none after seven.
 set route_end_iteration 30
+# Two rounds of setup repair at global route (flow/scripts/grt.tcl).
+set route_setup_rounds 2
