@@ -29,6 +29,12 @@ set scan_ports {clk {0 1 2 3}}
 # PLACEMENT
 set remove_synthesis_buffers 1
 set place_density 0.50
+# Timing-driven global placement (flow/scripts/global_place.tcl). On the
+# placed database of run R5 it took about 6 minutes on 4 threads; placement
+# then read +80.6 ps after repair (R5: +12.6 ps, with 5,413 slew buffers
+# where this needed 19), the tree +40.3 ps (+19.1 ps), and global route
+# -36.6 ps before repair and +36.7 ps after it (R5: -104.3 and +9.6 ps).
+set timing_driven_place 1
 
 # DESIGN REPAIR
 # repair_design works on estimated wires. In release run R2 the extracted

@@ -30,6 +30,9 @@ set scan_ports {clk {16 17 18 19} pclk {20}}
 # where the legalizer finds no row within reach.
 set remove_synthesis_buffers 0
 set place_density 0.60
+# No timing-driven global placement at the top: on run R5's supply-grid
+# database placement read +18.0 ps after repair with it and +17.8 ps without.
+set timing_driven_place 0
 # Sites and rows; half a partition is about 2,100 sites.
 set max_displacement {2500 300}
 

@@ -9,7 +9,9 @@ load_stage pdn
 if {$remove_synthesis_buffers} { remove_buffers }
 global_placement -skip_io -density $place_density
 place_ports
-global_placement -density $place_density
+# Timing-driven where the level asks for it (timing_driven_place, settings.tcl).
+set mode_options [expr {[info exists timing_driven_place] && $timing_driven_place ? "-timing_driven" : ""}]
+global_placement -density $place_density {*}$mode_options
 
 # SCAN CHAINS
 stitch_scan_chains $scan_ports [file join $build scan_chains.txt]
