@@ -5,101 +5,111 @@ Every run that decided something, newest last. Timing is at the slow corner (SS,
 5% derate and 33 ps setup uncertainty, with ideal clocks at placement and propagated clocks after. Area is standard-cell area without
 macros. Stages not reached are marked with a dash.
 
-=====  ==========================  ===============  ========  =========  ======  ========  ==========  ============
-run    design                      stage            WNS (ps)  TNS (ns)   hold    overflow  DRC         cells / area
-=====  ==========================  ===============  ========  =========  ======  ========  ==========  ============
-P1     partition, 8 lanes          placement        -15.7     n/a        --      --        --          127,432
-P2     partition, 4 lanes (a)      placement        -323.6    -323.7     --      --        --          101,373
-P3     partition, 4 lanes          placement        +5.2      0.0        --      --        --          76,642 / 17,433 um2
-T1     top, partitions as views    placement        +20.1     0.0        --      --        --          47,061 / 7,105 um2
-P4     partition, buffers removed  placement        +8.7      0.0        --      --        --          76,634 / 11,748 um2 (b)
-T2     top, plan's order           placement        +14.6     0.0        --      --        --          47,061 / 7,105 um2
-T3     top, 8 um north band        placement        +27.5     0.0        --      --        --          47,061 / 7,105 um2
-P5     partition, first tree       clock tree (c)   +13.6     0.0        +0.35   --        --          83,253
-P6     partition, gate clusters    clock tree (c)   +4.1      0.0        +8.1    --        --          83,988
-P6     partition, gate clusters    global route     -389.6    n/a        -182.4  23,239    --          --
-P7     partition, density 0.50     placement        -38.2     -0.6       --      --        --          --
-P7     partition, density 0.50     clock tree (c)   -98.4     -11.5      +7.3    --        --          83,925
-P7     partition, density 0.50     global route     -252.3    -128.2     -33.9   30,234    --          --
-T4     top, P7's views             placement        -2.7      -0.01      --      --        --          49,340
-T4     top, P7's views             clock tree (c)   -5.7      0.0        +9.9    --        --          61,411
-T4     top, P7's views             global route     -9.8      -0.1       +13.4   0         --          --
-T4     top, P7's views             detailed route   --        --         --      --        16,267 (d)  --
-T4     top, P7's views             detailed route   --        --         --      --        3,756 (g)   --
-P8     partition, P8 floorplan     placement        -30.7     -0.25      --      --        --          80,488 (e)
-P8     partition, P8 floorplan     clock tree (c)   +3.3      0.0        +11.7   --        --          89,251 (e)
-T5     top, P8's views             placement        +5.6      0.0        --      --        --          54,214 (e)
-T5     top, P8's views             clock tree (c)   -32.6     -0.08      +2.9    --        --          67,351 (e)
-T5     top, P8's views             global route     +4.6      0.0        +4.8    369 (f)   --          --
-T5     top, P8's views             detailed route   --        --         --      --        0           --
-T5     top, P8's views             final (h)        -30.4     -1.42      -1.9    --        0           64,401 (i)
-P9     partition, second pass      placement        -30.7     -0.25      --      --        --          --
-P9     partition, second pass      clock tree (c)   -17.1     -0.04      +11.7   --        --          --
-P9     partition, second pass      global route     -298.2    n/a        -83.3   0         --          --
-P9     partition, second pass      global route (j) -477.1    -99.2      -104.2  0         --          --
-P9     partition, second pass      detailed route   --        --         --      --        0           --
-P9     partition, second pass      final (h)        -396.7    -71.77     -94.9   --        0           86,592 (i)
-T6     top, P9's views             placement        +5.6      0.0        --      --        --          --
-T6     top, P9's views             clock tree (c)   -14.2     -0.02      -2.9    --        --          --
-T6     top, P9's views             global route     -30.1     n/a        -20.9   0         --          --
-T6     top, P9's views             global route (j) +1.5      0.0        +3.7    0         --          --
-T6     top, P9's views             detailed route   --        --         --      --        0           --
-T6     top, P9's views             final (h)        -40.7     -0.85      -6.9    --        0           --
-P10    partition, full-width band  placement        +10.1     0.0        --      --        --          --
-P10    partition, full-width band  clock tree (c)   -22.9     -0.02      +9.8    --        --          --
-P10    partition, full-width band  global route     -227.5    n/a        -60.7   0         --          --
-P10    partition, full-width band  global route (j) -260.9    -64.2      -85.9   0         --          --
-P10    partition, full-width band  detailed route   --        --         --      --        0           --
-P10    partition, full-width band  final (h)        -290.6    -71.83     -73.3   --        0           85,649 (i)
-P11    partition, clock leaves     placement        +7.4      0.0        --      --        --          --
-P11    partition, clock leaves     clock tree (c)   +11.5     0.0        +11.6   --        --          --
-P11    partition, clock leaves     global route     -90.4     n/a        +5.8    0         --          --
-P11    partition, clock leaves     global route (k) -86.2     -14.5      +5.2    0         --          --
-P11b   partition, SRAM branches    clock tree (c)   +11.6     0.0        +12.7   --        --          --
-T7     top, trunk and H, P11b      placement        -7.7      -0.02      --      --        --          --
-T7     top, trunk and H, P11b      clock tree (c)   +8.1      0.0        +12.6   --        --          --
-P11b   partition, SRAM branches    global route     -63.3     n/a        -3.6    0         --          --
-P11b   partition, SRAM branches    global route (j) +8.0      0.0        +12.9   0         --          --
-T7     top, trunk and H, P11b      global route     -129.9    n/a        -27.7   0         --          --
-T7     top, trunk and H, P11b      global route (j) +6.6      0.0        +13.9   0         --          --
-P11b   partition, SRAM branches    detailed route   --        --         --      --        0           --
-T7     top, trunk and H, P11b      detailed route   --        --         --      --        0           --
-P11b   partition, SRAM branches    final (h)        -15.5     -0.19      -0.2    --        0           --
-T7     top, trunk and H, P11b      final (h)        -48.6     -8.62      -18.7   --        0           --
-R1     partition, P11b rebuilt     clock tree (c)   +11.6     0.0        +12.7   --        --          --
-R1     partition, P11b rebuilt     global route (j) +8.0      0.0        +12.9   0         --          --
-R1     partition, P11b rebuilt     detailed route   --        --         --      --        killed (l)  --
-R1     top, T7 rebuilt             clock tree (c)   +8.1      0.0        +12.6   --        --          --
-R2     partition, release 1.0      clock tree (c)   +6.1      0.0        +10.3   --        --          --
-R2     partition, release 1.0      hold at FF (m)   +214.5    0.0        -11.0   --        --          --
-R2     partition, release 1.0      global route     -294.4    n/a        +16.8   0         --          --
-R2     partition, release 1.0      global route (j) +2.9      0.0        +16.3   0         --          --
-R2     partition, release 1.0      detailed route   --        --         --      --        2           --
-R2     partition, release 1.0      final (h)        -30.4     -0.45      +11.7   --        2           92,220 (i)
-R2     top, release 1.0            clock tree (c)   -38.8     -5.00      +11.9   --        --          --
-R2     top, release 1.0            global route     -64.7     n/a        -9.4    96        --          --
-R2     top, release 1.0            global route (j) +11.2     0.0        +10.6   96        --          --
-R2     top, release 1.0            detailed route   --        --         --      --        0           --
-R2     top, release 1.0            final (h)        -51.0     -1.29      -21.9   --        0           53,283 (i)
-R3     partition, closure          clock tree (c)   +19.1     0.0        +14.7   --        --          --
-R3     partition, closure          hold at FF (m)   +230.7    0.0        -6.9    --        --          --
-R3     partition, closure          global route     -97.7     n/a        +27.1   0         --          --
-R3     partition, closure          global route (j) -30.1     -0.50      +24.9   0         --          --
-R3     partition, closure          detailed route   --        --         --      --        0           --
-R3     partition, closure          final (h)        -45.7     -0.79      +19.3   --        0           101,091 (i)
-R3     top, closure                clock tree (c)   +2.5      0.0        +13.2   --        --          --
-R3     top, closure                hold at FF (m)   +171.0    0.0        -6.4    --        --          --
-R3     top, closure                global route     -187.3    n/a        +5.0    0         --          --
-R3     top, closure                global route (j) +8.9      0.0        +17.1   0         --          --
-R3     top, closure                detailed route   --        --         --      --        0           --
-R3     top, closure                final (h)        -41.4     -1.97      +4.1    --        0           62,782 (i)
-R4     partition, hold margin 10   clock tree (c)   +19.1     0.0        +3.7    --        --          --
-R4     partition, hold margin 10   hold at FF (m)   +230.7    0.0        +1.5    --        --          --
-R4     partition, hold margin 10   global route     -104.6    n/a        +7.9    0         --          --
-R4     partition, hold margin 10   global route (j) -24.8     -0.25      +11.0   0         --          --
-R4     partition, hold margin 10   detailed route   --        --         --      --        0           --
-R4     partition, hold margin 10   final (h)        -35.7     -0.44      0.0     --        0           87,948
-=====  ==========================  ===============  ========  =========  ======  ========  ==========  ============
+=====  ==========================  ================  ========  =========  ======  ========  ==========  ============
+run    design                      stage             WNS (ps)  TNS (ns)   hold    overflow  DRC         cells / area
+=====  ==========================  ================  ========  =========  ======  ========  ==========  ============
+P1     partition, 8 lanes          placement         -15.7     n/a        --      --        --          127,432
+P2     partition, 4 lanes (a)      placement         -323.6    -323.7     --      --        --          101,373
+P3     partition, 4 lanes          placement         +5.2      0.0        --      --        --          76,642 / 17,433 um2
+T1     top, partitions as views    placement         +20.1     0.0        --      --        --          47,061 / 7,105 um2
+P4     partition, buffers removed  placement         +8.7      0.0        --      --        --          76,634 / 11,748 um2 (b)
+T2     top, plan's order           placement         +14.6     0.0        --      --        --          47,061 / 7,105 um2
+T3     top, 8 um north band        placement         +27.5     0.0        --      --        --          47,061 / 7,105 um2
+P5     partition, first tree       clock tree (c)    +13.6     0.0        +0.35   --        --          83,253
+P6     partition, gate clusters    clock tree (c)    +4.1      0.0        +8.1    --        --          83,988
+P6     partition, gate clusters    global route      -389.6    n/a        -182.4  23,239    --          --
+P7     partition, density 0.50     placement         -38.2     -0.6       --      --        --          --
+P7     partition, density 0.50     clock tree (c)    -98.4     -11.5      +7.3    --        --          83,925
+P7     partition, density 0.50     global route      -252.3    -128.2     -33.9   30,234    --          --
+T4     top, P7's views             placement         -2.7      -0.01      --      --        --          49,340
+T4     top, P7's views             clock tree (c)    -5.7      0.0        +9.9    --        --          61,411
+T4     top, P7's views             global route      -9.8      -0.1       +13.4   0         --          --
+T4     top, P7's views             detailed route    --        --         --      --        16,267 (d)  --
+T4     top, P7's views             detailed route    --        --         --      --        3,756 (g)   --
+P8     partition, P8 floorplan     placement         -30.7     -0.25      --      --        --          80,488 (e)
+P8     partition, P8 floorplan     clock tree (c)    +3.3      0.0        +11.7   --        --          89,251 (e)
+T5     top, P8's views             placement         +5.6      0.0        --      --        --          54,214 (e)
+T5     top, P8's views             clock tree (c)    -32.6     -0.08      +2.9    --        --          67,351 (e)
+T5     top, P8's views             global route      +4.6      0.0        +4.8    369 (f)   --          --
+T5     top, P8's views             detailed route    --        --         --      --        0           --
+T5     top, P8's views             final (h)         -30.4     -1.42      -1.9    --        0           64,401 (i)
+P9     partition, second pass      placement         -30.7     -0.25      --      --        --          --
+P9     partition, second pass      clock tree (c)    -17.1     -0.04      +11.7   --        --          --
+P9     partition, second pass      global route      -298.2    n/a        -83.3   0         --          --
+P9     partition, second pass      global route (j)  -477.1    -99.2      -104.2  0         --          --
+P9     partition, second pass      detailed route    --        --         --      --        0           --
+P9     partition, second pass      final (h)         -396.7    -71.77     -94.9   --        0           86,592 (i)
+T6     top, P9's views             placement         +5.6      0.0        --      --        --          --
+T6     top, P9's views             clock tree (c)    -14.2     -0.02      -2.9    --        --          --
+T6     top, P9's views             global route      -30.1     n/a        -20.9   0         --          --
+T6     top, P9's views             global route (j)  +1.5      0.0        +3.7    0         --          --
+T6     top, P9's views             detailed route    --        --         --      --        0           --
+T6     top, P9's views             final (h)         -40.7     -0.85      -6.9    --        0           --
+P10    partition, full-width band  placement         +10.1     0.0        --      --        --          --
+P10    partition, full-width band  clock tree (c)    -22.9     -0.02      +9.8    --        --          --
+P10    partition, full-width band  global route      -227.5    n/a        -60.7   0         --          --
+P10    partition, full-width band  global route (j)  -260.9    -64.2      -85.9   0         --          --
+P10    partition, full-width band  detailed route    --        --         --      --        0           --
+P10    partition, full-width band  final (h)         -290.6    -71.83     -73.3   --        0           85,649 (i)
+P11    partition, clock leaves     placement         +7.4      0.0        --      --        --          --
+P11    partition, clock leaves     clock tree (c)    +11.5     0.0        +11.6   --        --          --
+P11    partition, clock leaves     global route      -90.4     n/a        +5.8    0         --          --
+P11    partition, clock leaves     global route (k)  -86.2     -14.5      +5.2    0         --          --
+P11b   partition, SRAM branches    clock tree (c)    +11.6     0.0        +12.7   --        --          --
+T7     top, trunk and H, P11b      placement         -7.7      -0.02      --      --        --          --
+T7     top, trunk and H, P11b      clock tree (c)    +8.1      0.0        +12.6   --        --          --
+P11b   partition, SRAM branches    global route      -63.3     n/a        -3.6    0         --          --
+P11b   partition, SRAM branches    global route (j)  +8.0      0.0        +12.9   0         --          --
+T7     top, trunk and H, P11b      global route      -129.9    n/a        -27.7   0         --          --
+T7     top, trunk and H, P11b      global route (j)  +6.6      0.0        +13.9   0         --          --
+P11b   partition, SRAM branches    detailed route    --        --         --      --        0           --
+T7     top, trunk and H, P11b      detailed route    --        --         --      --        0           --
+P11b   partition, SRAM branches    final (h)         -15.5     -0.19      -0.2    --        0           --
+T7     top, trunk and H, P11b      final (h)         -48.6     -8.62      -18.7   --        0           --
+R1     partition, P11b rebuilt     clock tree (c)    +11.6     0.0        +12.7   --        --          --
+R1     partition, P11b rebuilt     global route (j)  +8.0      0.0        +12.9   0         --          --
+R1     partition, P11b rebuilt     detailed route    --        --         --      --        killed (l)  --
+R1     top, T7 rebuilt             clock tree (c)    +8.1      0.0        +12.6   --        --          --
+R2     partition, release 1.0      clock tree (c)    +6.1      0.0        +10.3   --        --          --
+R2     partition, release 1.0      hold at FF (m)    +214.5    0.0        -11.0   --        --          --
+R2     partition, release 1.0      global route      -294.4    n/a        +16.8   0         --          --
+R2     partition, release 1.0      global route (j)  +2.9      0.0        +16.3   0         --          --
+R2     partition, release 1.0      detailed route    --        --         --      --        2           --
+R2     partition, release 1.0      final (h)         -30.4     -0.45      +11.7   --        2           92,220 (i)
+R2     top, release 1.0            clock tree (c)    -38.8     -5.00      +11.9   --        --          --
+R2     top, release 1.0            global route      -64.7     n/a        -9.4    96        --          --
+R2     top, release 1.0            global route (j)  +11.2     0.0        +10.6   96        --          --
+R2     top, release 1.0            detailed route    --        --         --      --        0           --
+R2     top, release 1.0            final (h)         -51.0     -1.29      -21.9   --        0           53,283 (i)
+R3     partition, closure          clock tree (c)    +19.1     0.0        +14.7   --        --          --
+R3     partition, closure          hold at FF (m)    +230.7    0.0        -6.9    --        --          --
+R3     partition, closure          global route      -97.7     n/a        +27.1   0         --          --
+R3     partition, closure          global route (j)  -30.1     -0.50      +24.9   0         --          --
+R3     partition, closure          detailed route    --        --         --      --        0           --
+R3     partition, closure          final (h)         -45.7     -0.79      +19.3   --        0           101,091 (i)
+R3     top, closure                clock tree (c)    +2.5      0.0        +13.2   --        --          --
+R3     top, closure                hold at FF (m)    +171.0    0.0        -6.4    --        --          --
+R3     top, closure                global route      -187.3    n/a        +5.0    0         --          --
+R3     top, closure                global route (j)  +8.9      0.0        +17.1   0         --          --
+R3     top, closure                detailed route    --        --         --      --        0           --
+R3     top, closure                final (h)         -41.4     -1.97      +4.1    --        0           62,782 (i)
+R4     partition, hold margin 10   clock tree (c)    +19.1     0.0        +3.7    --        --          --
+R4     partition, hold margin 10   hold at FF (m)    +230.7    0.0        +1.5    --        --          --
+R4     partition, hold margin 10   global route      -104.6    n/a        +7.9    0         --          --
+R4     partition, hold margin 10   global route (j)  -24.8     -0.25      +11.0   0         --          --
+R4     partition, hold margin 10   detailed route    --        --         --      --        0           --
+R4     partition, hold margin 10   final (h)         -35.7     -0.44      0.0     --        0           87,948
+R5     partition, grid and repair  clock tree (c)    +19.1     0.0        +3.7    --        --          --
+R5     partition, grid and repair  hold at FF (m)    +230.7    0.0        +1.5    --        --          --
+R5     partition, grid and repair  global route      -104.3    n/a        +8.9    0         --          --
+R5     partition, grid and repair  global route (j)  +9.6      0.0        +10.1   0         --          --
+R5     partition, grid and repair  FF hold, GRT (n)  +239.5    0.0        +9.8    --        --          89,199 (e)
+R5     partition, grid and repair  detailed route    --        --         --      --        (o)         --
+R5     top, grid and repair        clock tree (c)    +2.5      0.0        +13.2   --        --          --
+R5     top, grid and repair        hold at FF (m)    +170.3    0.0        -6.4    --        --          --
+R5     top, grid and repair        global route      -209.6    n/a        +3.1    0         --          --
+R5     top, grid and repair        global route (p)  -13.0     -0.40      --      --        --          --
+=====  ==========================  ================  ========  =========  ======  ========  ==========  ============
 
 (a) with an unfinished version of the run merge in the tree.
 (b) cell area after the scan swap.
@@ -147,7 +157,11 @@ on 8 threads and peaked at 22.3 GB; the violations fell from 22,607 after the fi
 (l) killed by the kernel out of memory (28.4 GB) with the top's detailed route beside it; the
 release attempt R1 stopped there.
 (m) at FF with placement parasitics, after the stage's hold repair with the FF Liberty alone;
-    the setup column is FF's.
+the setup column is FF's.
+(n) the ``grt_hold`` stage: at FF on the global routes' parasitics, after its hold repair with
+the FF Liberty alone; the setup column is FF's.
+(o) stopped in its third iteration (26,507 and 6,416 violations after the first two).
+(p) after the first of two rounds of setup repair; the run was stopped in the second.
 
 Records:
 
@@ -164,3 +178,4 @@ Records:
 * :doc:`r2_release` (R2: release 1.0, ``make signoff`` on a clean clone of ``51928be``)
 * :doc:`r3_closure` (R3: closure run, ``make signoff`` on a clean clone of ``50493a0``)
 * :doc:`r4_partition` (R4: the partition again from R3's placement, hold margin 10 ps)
+* :doc:`r5_closure` (R5: supply-grid rail ends, FF hold on the global routes, stopped at detailed route)
