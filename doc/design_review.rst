@@ -184,6 +184,8 @@ run.
        15 and 30 ps). On P11b and T7: 132.4 ps under the late derate and 211.4 ps with early and
        late, 61.5 ps inside a partition, 1.7 ps between the partition pins; not met. Closure run R3:
        130.3 ps and 203.8 ps, 66.1 ps inside a partition, 14.2 ps between the pins; not met.
+       Closure run R6: 132.3 ps and 204.1 ps, 70.3 ps inside a partition, 13.1 ps between the
+       pins; not met.
    * - C2
      - SRAM clock pins at the depth of the clock gates are clocked before the flops that write
        them.
@@ -197,6 +199,8 @@ run.
        timing on P11b and T7: the SRAMs +0.3 to +33.7 ps after their partition's register mean.
        Hold at FF misses on store macro 3's write data (-26.6 ps in the partition's sign-off).
        Closure run R3: +5.9 to +40.5 ps, and hold at FF misses on one SRAM address pin by 6.7 ps.
+       Closure run R6: +6.8 to +46.4 ps, and hold is met at SS, TT and FF in the partition's
+       sign-off, with FF hold repaired again on the global routes.
    * - C3
      - Top sinks on early taps of the trunk would need long delay chains to come down to the
        partitions' arrival.
@@ -210,7 +214,9 @@ run.
        branch answers. Flat timing on P11b and T7: the top's sinks -0.8 to +104.0 ps from the
        partitions' mean, the latest a staging SRAM; hold at FF -89.6 ps, not met. Closure run R3,
        balanced against corrected partition views: -72.6 to +57.7 ps, the index port's registers
-       the latest; flat hold at FF -20.7 ps, not met.
+       the latest; flat hold at FF -20.7 ps, not met. Closure run R6: -79.4 to +44.3 ps, the index
+       port's registers again the latest, and 117 ps after the spine's registers they feed (top
+       setup -100.4 ps); flat hold at FF -5.5 ps on two endpoints, not met.
    * - C4
      - Once the boundary flops sit at the pins, every port from the top to a partition is a hold
        path between the two trees.
@@ -223,7 +229,8 @@ run.
        sinks, and the partition's minimum input delay is still 0. Flat timing on P11b and T7 meets
        the partition budgets at all four placements; hold at FF is not met (-89.6 ps worst).
        Closure run R3 meets the budgets at all four placements and reads flat hold at FF -20.7 ps;
-       the minimum input delay is still 0.
+       the minimum input delay is still 0. Closure run R6 meets them with at least 97.7 ps left
+       and reads flat hold at FF -5.5 ps on two partition inputs of ``u_part2``.
    * - C5
      - A clock-gate enable fans out to every clone of its gate.
      - serious
@@ -234,7 +241,9 @@ run.
      - Gates are cloned within groups of 16 registers and 30 um. The enable's last gate is not
        duplicated. After the tree of P11 the worst of 1,552 gate enables has +28.2 ps (P10: the
        worst path of the partition), and setup repair at the top after the tree stalled on gate
-       cloning of enables until it was turned off there.
+       cloning of enables until it was turned off there. In closure run R6 the partition's one
+       setup miss (-2.7 ps) is the enable of ``u_anchor.u_word_gate.u_icg``, and its 3 slew misses
+       are the test enables of the same gate's copies.
    * - C6
      - The split of 300 ps to the partition clock pins and 250 ps inside was set against a
        partition clock pin in a corner of its edge.

@@ -617,16 +617,18 @@ top 13           stream 3, the handshake's quiet count and   PROVED       1, 1 s
                  conserved (four among stream, ring,
                  ``seq_``, intake and return), and from the
                  fourth ``IDLE`` cycle with credits out
-                 ``sts_idle[3]`` is 0. A second proof on the
-                 staging ring and dispatcher gives what the
-                 miter assumes of them: stream 3 is granted
-                 only while it requests, starts only when
-                 ready, and its ring data arrives three
-                 cycles after each grant
-partition 95     store, run former and merge, with the       FAILED       1, 10 s
-                 chaining unit's ``bt_*`` signals free. Read (induction)
-                 data compared where the run former, the
-                 merge or ``bt_anchor`` uses it
+                 ``sts_idle[3]`` is 0. A second proof on
+                 the staging ring and dispatcher gives what
+                 the miter assumes of them: stream 3 is
+                 granted only while it requests, starts
+                 only when ready, and its ring data arrives
+                 three cycles after each grant
+partition 95     store, run former and merge. Read data      PROVED       1, 462 s and 337 s (two
+                 compared where the run former, the merge                 proofs)
+                 or ``bt_anchor`` uses it. The chaining
+                 unit's ``bt_*`` signals are free except
+                 for its guarantee, which a second proof
+                 on the partition gives
 ===============  ==========================================  ===========  ==========================
 
 The top 13 proof assumes one thing of the environment that no proof gives: every core reset lasts
@@ -637,16 +639,41 @@ periods. Without this assumption, or without the ring's guarantee, bounded check
 fail, and a cover run reached the mutant's quiet count running ahead by 4 with stream 3 idle and
 credits out.
 
-The partition 95 failure is in the environment of the miter, not the design. The induction step
-finds ``bt_read`` in the half that the run former is reading (``front_half``), and the mutant's
-``sort_grant[0]`` drops, so ``u_run.word_issue`` differs. With the chaining unit's guarantee
-assumed (in a cycle with ``bt_read``, the run former and the merge are idle or in the other half)
-the miter proved at depth 1 in 577 s, but nothing proves that guarantee yet, so it is not in the
-miter. Proving it needs two invariants across most of the partition: the run former's counts stay
-fixed after the store leaves seeding, which holds only if the top returns results for open tags
-alone, and the merge sends exactly ``rd_count`` anchors before the chaining unit marks a read
-chained. Partition 95 stays in the list of survivors with the argument above, and the script exits
-1 on it.
+The partition 95 miter assumes the chaining unit's guarantee to the store: in a cycle with
+``bt_read``, the run former is idle or works in the other half, and the merge has no request
+(``merge_valid``) in ``bt_half``. Without it the induction step finds ``bt_read`` in the half that
+the run former is reading, and the mutant's ``sort_grant[0]`` drops. With it the miter proved at
+depth 1 in 462 s. An earlier form held the merge idle in such a cycle, but the merge may stay in
+``MERGE`` for a few cycles after its last anchor, and only cycle counts keep that apart from the
+read's backtracking. The miter needs no more than the request form, since ``merge_grant`` and
+``merge_word`` are used only after a request.
+
+``backtrack_guarantee`` proves the guarantee on the partition RTL. It assumes one rule of the
+environment: a ``lkr_`` beat carries the tag of a lookup sent on ``lkq_`` whose final beat has not
+come yet. The interface description (Partition ports) has a lookup's beats come in order and end
+with ``lkr_last``, and the design review (row R8) gives exactly one final beat per lookup. ``rst_n`` is low in the first cycle
+only, so a reset in mid-run is not covered, and ``test_mode`` is 0. The store macros' and score banks' read data, the minimizer's ``fresh``, the merge heads'
+keys and the backtracking scores (``link_gain``, ``next_reaches``, ``claimant_reaches``,
+``contest_wins``) are free inputs, which only adds behaviours. Its invariants:
+
+* the seeding pipeline, lookups and result beats are empty outside ``SEEDING``, so the anchor count
+  and the run former's group hold from ``SORTING`` to the next read,
+* each half has at most one owner (the read being collected, the merge's read before the chaining
+  unit takes it, a read context, or the half being freed), and an owned half is held,
+* the read contexts, the window's last tokens and the backtracking pipeline keep their order,
+* the merge's heads, winner and refill agree with ``rd_count``, the scan holds every valid head it
+  has passed, and a tree of counters over the 32 runs counts the anchors not yet chosen,
+* while the merge has anchors left, its read is open in the context allocated last, and the
+  window queue holds exactly the anchors handed over and not taken.
+
+With the anchors left summed over the 32 runs in one expression, the solver gave no answer in
+30 minutes on the partition, nor in 4 minutes on a trial proof of the merge alone. Counted per
+node of the tree, each step of the induction changes one path, and the proof ends in 337 s. On a
+copy of the store that always takes half 0 at ``read_start`` it fails::
+
+    backtrack_guarantee induction failed, first failed assertion at backtrack_guarantee.sv:607.9-607.39
+
+That line asserts at most one owner a half.
 
 ``make formal-mutants-test`` runs the top 95 proof on a variant that clears ``update_index`` to 1
 instead of 0, and it fails::

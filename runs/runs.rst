@@ -109,6 +109,22 @@ R5     top, grid and repair        clock tree (c)    +2.5      0.0        +13.2 
 R5     top, grid and repair        hold at FF (m)    +170.3    0.0        -6.4    --        --          --
 R5     top, grid and repair        global route      -209.6    n/a        +3.1    0         --          --
 R5     top, grid and repair        global route (p)  -13.0     -0.40      --      --        --          --
+R6     partition, timing-driven    placement         +80.6     0.0        --      --        --          75,540 (e)
+R6     partition, timing-driven    clock tree (c)    +40.3     0.0        +8.7    --        --          --
+R6     partition, timing-driven    hold at FF (m)    +232.6    0.0        +2.6    --        --          --
+R6     partition, timing-driven    global route      -36.6     n/a        +3.5    0         --          --
+R6     partition, timing-driven    global route (j)  +36.7     0.0        +10.1   0         --          --
+R6     partition, timing-driven    FF hold, GRT (n)  +212.5    0.0        +5.8    --        --          84,481 (e)
+R6     partition, timing-driven    detailed route    --        --         --      --        0           --
+R6     partition, timing-driven    final (h)         -2.7      -0.003     +5.1    --        0           84,481 (i)
+R6     top, R6's views             placement         +17.8     0.0        --      --        --          --
+R6     top, R6's views             clock tree (c)    -7.0      -0.02      +13.2   --        --          --
+R6     top, R6's views             hold at FF (m)    +169.5    0.0        -6.4    --        --          --
+R6     top, R6's views             global route      -329.4    n/a        +3.3    15        --          --
+R6     top, R6's views             global route (j)  -2.4      -0.015     +16.1   --        --          --
+R6     top, R6's views             FF hold, GRT (n)  +221.5    0.0        +0.7    --        --          --
+R6     top, R6's views             detailed route    --        --         --      --        0           --
+R6     top, R6's views             final (h)         -100.4    -10.82     +22.4   --        0           64,355 (i)
 =====  ==========================  ================  ========  =========  ======  ========  ==========  ============
 
 (a) with an unfinished version of the run merge in the tree.
@@ -179,3 +195,4 @@ Records:
 * :doc:`r3_closure` (R3: closure run, ``make signoff`` on a clean clone of ``50493a0``)
 * :doc:`r4_partition` (R4: the partition again from R3's placement, hold margin 10 ps)
 * :doc:`r5_closure` (R5: supply-grid rail ends, FF hold on the global routes, stopped at detailed route)
+* :doc:`r6_closure` (R6: closure run, ``make signoff`` on a clean clone of ``9f8e3f3``)

@@ -240,6 +240,15 @@ module store_miter (
   assign run_macro = gold.u_run.read_macro;
   assign merge_macro = gold.u_merge.next_index[1];
 
+  // CHAINING UNIT
+  // The guarantee that backtrack_guarantee is to prove on the partition.
+  always_comb begin
+    if (check && bt_read) begin
+      assume (gold.u_run.state == 2'd0 || front_half != bt_half);
+      assume (!gold.merge_valid || merge_half != bt_half);
+    end
+  end
+
   always_comb begin
     if (check) begin
       if (gold.u_run.read_pending && !run_macro) assert (gold_read[front_half] == gate_read[front_half]);
