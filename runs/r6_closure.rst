@@ -131,3 +131,10 @@ its pending row is removed.
 From the restart at 07:19 both levels reached GDS in 1 h 54 min (the top's at 09:13), and the
 last check ended at 09:56, 2 h 37 min after it. The partition's sign-off ran beside the top's
 build and took 21 min; the top's took 43 min, most of it in drc.
+
+With the pending list of ``e2e722d``, ``signoff run --only ir,rtl`` on the partition and
+``--only ir`` on the top (each with its own ``--out``) on R6's databases gave ``PASS ir`` at both
+levels and ``OPEN rtl`` in the partition, its ``tool:`` row taken as open. Every failing check of
+R6 is then on the pending list. The rtl check's own note names ``u_hash.forward_mask[0]`` and
+``[2]`` as the registers without a partner and suggests ``[[retimed]]``; synthesis merged them
+rather than moved them, so they are not listed there.

@@ -18,7 +18,9 @@ the restart both levels reached GDS in 1 h 54 min and every check ended in 2 h 3
 partition ends in `SIGNOFF FAIL` (24 passed; failed: rtl, a fault of the check's matching listed
 as a `tool:` row, and ir, whose stale pending row is removed; open: slack and electrical) and the
 top in `SIGNOFF FAIL` (23 passed; failed: ir, whose stale pending row is removed; open: slack,
-clocks, electrical, levels and goals). What is open is listed below and in `signoff/pending`.
+clocks, electrical, levels and goals). With the pending list of this commit every failing check
+of R6 is on that list (`ir` and `rtl` run again on R6's databases). What is open is listed below
+and in `signoff/pending`.
 
 - The partition is within one setup endpoint and three slew pins of its limits: setup -2.7 ps at
   SS on one clock-gate enable (R4: -35.7 ps over 39 endpoints), hold met at SS, TT and FF (R4:
