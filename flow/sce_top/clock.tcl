@@ -13,6 +13,8 @@ set trunk_pitch 160.0
 set trunk_spacing {M6 0.064 M7 0.064}
 # The top's registers land this far under the partitions' mean.
 set return_offset 5.0
+# Buffers on the feed from the H centre to each return branch's head.
+set feed_pitch 60.0
 
 # LEAVES
 set leaf_size 16

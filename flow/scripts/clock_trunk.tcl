@@ -25,6 +25,32 @@ proc drive {inst input output} {
   [$inst findITerm Y] connect $output
 }
 
+# Buffers from (x0, y0) north or south to y1, then east or west to x1, at
+# most feed_pitch um apart. Their output nets are returned.
+proc feed_line {region input x0 y0 x1 y1} {
+  global trunk_buffer feed_pitch
+  set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
+  set count [expr {int(ceil($length / $feed_pitch))}]
+  set step [expr {$length / max($count, 1)}]
+  set nets {}
+  for {set index 0} {$index < $count} {incr index} {
+    set distance [expr {$index * $step}]
+    if {$distance <= abs($y1 - $y0)} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $distance}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($distance - abs($y1 - $y0))}]
+      set y $y1
+    }
+    set output [trunk_net clknet_${region}_feed_$index]
+    drive [trunk_inst clkbuf_${region}_feed_$index $trunk_buffer $x $y] $input $output
+    lappend nets $output
+    set input $output
+  }
+  puts [format "cts: %s feed of %d buffers over %.1f um" $region $count $length]
+  return $nets
+}
+
 proc build_trunk {root_net} {
   global trunk_buffer trunk_pitch partition_channel halo
   set block [ord::get_db_block]
@@ -92,18 +118,39 @@ proc build_trunk {root_net} {
 
   # RETURN BRANCHES
   # The north band and the spine get a branch each, so that the tree builder
-  # balances the band's ends against each other, not against the spine.
+  # balances the band's ends against each other, not against the spine. Each
+  # branch's head stands at its sinks' centre and is fed from the H centre
+  # by buffers at most feed_pitch um apart, up the spine strip and along the
+  # band. In closure run R6 the tree builder moved the band's head there and
+  # left 257 um of wire behind it, which read 52 ps later extracted than
+  # estimated and clocked the index port's registers 117 ps after the
+  # spine's at sign-off.
   set band_bottom [expr {[dbu [$core yMin]] + 2 * $part_height + $partition_channel}]
-  set branches {}
-  foreach region {spine band} offset {2.0 4.0} {
-    set net [trunk_net clk_$region]
-    drive [trunk_inst clkbuf_${region}_0 $trunk_buffer $strip_x [expr {$centre_y + $offset}]] $centre $net
-    lappend branches $net
-  }
+  set region_sinks [dict create spine {} band {}]
   foreach iterm $own {
     set box [[$iterm getInst] getBBox]
-    set band [expr {[dbu [$box yMin]] >= $band_bottom - 1.0}]
-    $iterm connect [lindex $branches $band]
+    set region [expr {[dbu [$box yMin]] >= $band_bottom - 1.0 ? "band" : "spine"}]
+    dict lappend region_sinks $region $iterm
+  }
+  set branches {}
+  foreach region {spine band} offset {2.0 4.0} {
+    set sinks [dict get $region_sinks $region]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + [dbu $x]}]
+      set sum_y [expr {$sum_y + [dbu $y]}]
+    }
+    set head_x [expr {$sum_x / [llength $sinks]}]
+    set head_y [expr {$sum_y / [llength $sinks]}]
+    set feed [feed_line $region $centre [expr {$strip_x - $offset}] [expr {$centre_y + $offset}] $head_x $head_y]
+    lappend legs {*}$feed
+    set net [trunk_net clk_$region]
+    drive [trunk_inst clkbuf_${region}_0 $trunk_buffer $head_x $head_y] [expr {[llength $feed] ? [lindex $feed end] : $centre}] $net
+    foreach iterm $sinks { $iterm connect $net }
+    lappend branches $net
+    puts [format "cts: %s branch head at (%.1f, %.1f) for %d sinks" $region $head_x $head_y [llength $sinks]]
   }
   return [list $branches [concat $trunk_nets $legs]]
 }
@@ -126,10 +173,13 @@ proc branch_sinks {net} {
 }
 
 # Each return branch's head gains buffers until its sinks sit just under the
-# partitions' mean. Each added buffer stands beside the head.
+# partitions' mean. Each added buffer stands beside the head. The band's
+# index port registers launch into the spine's lookup and result logic, so
+# the band lands at or below the spine's mean, never above it.
 proc balance_return {branches target} {
   global trunk_buffer
   set block [ord::get_db_block]
+  set limit $target
   foreach net $branches {
     set region [string range [$net getName] 4 end]
     set head [$block findInst clkbuf_${region}_0]
@@ -140,7 +190,7 @@ proc balance_return {branches target} {
       estimate_parasitics -placement
       set mean [mean_latency $sinks]
       set step [expr {[get_property [get_pins clkbuf_${region}_0/Y] arrival_max_rise] - [get_property [get_pins clkbuf_${region}_0/A] arrival_max_rise]}]
-      if {$mean + $step > $target || $added >= 12} break
+      if {$mean + $step > $limit || $added >= 12} break
       incr added
       set input [[$head findITerm A] getNet]
       set buffer_net [trunk_net clknet_${region}_$added]
@@ -150,7 +200,8 @@ proc balance_return {branches target} {
       [$head findITerm A] connect $buffer_net
     }
     puts [format "cts: %d buffers added to the %s branch, its %d sinks at %.1f ps against %.1f" \
-      $added $region [llength $sinks] $mean $target]
+      $added $region [llength $sinks] $mean $limit]
+    set limit [expr {min($limit, $mean)}]
   }
 }
 
