@@ -375,9 +375,13 @@ BUFx24 buffers 134.8 um apart run west along the north band and down the spine's
 the H centre at the channel between the partition rows, with the trunk nets at double spacing on
 M6 and M7. Two leg buffers beside the columns' pin edges drive the partitions' clock pins. The
 north row is flipped about the x axis, so every partition has its clock pin 23 um from the
-channel and the four legs of the H are equal. The top's own sinks hang on a return branch from
-the H centre, never on the trunk above it, and the head of that branch gains buffers until the
-top's registers sit just under the partitions' mean.
+channel and the four legs of the H are equal. The top's own sinks hang on two return branches,
+the north band's and the spine's, never on the trunk above the H centre. Each branch's head
+stands at the centre of its sinks and is fed from the H centre by BUFx24 buffers at most 60 um
+apart on the trunk's rule, so that no long clock wire is left to the tree builder's repair. The
+spine's head gains buffers until its registers sit just under the partitions' mean, and the
+band's until its registers sit at or below the spine's, because the index port's registers on the
+band launch into the lookup logic on the spine.
 
 Inside each level, every clock gate is cloned by location, so that each copy drives at most 16
 registers within a span of 30 um and stands at their centre. The ungated registers get leaf
