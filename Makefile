@@ -119,17 +119,21 @@ route-part: grt-hold-part
 	  flow/scripts/route.tcl flow/sce_part/settings.tcl flow/sce_part/clock.tcl flow/sce_part/route.tcl,\
 	  SCE_LEVEL=sce_part $(ROUTE_OPENROAD) flow/scripts/route.tcl)
 
-# The ECO stage on the routed database is not in the chain: its hold repair
-# made no move in ten minutes on either level (flow/README.rst).
+# The partition's ECO buffers the long nets of the clock gates' enables on
+# the routed database (flow/scripts/eco_buffer.tcl), and final reads it. The
+# apply step runs a second time when the router stops on a pin that the ECO
+# did not touch (DRT-1231), with that pin's nets routed again.
 eco-part: route-part
 	$(call stage,$(BUILD)/sce_part/eco.odb,$(BUILD)/sce_part/route.odb $(COMMON_TCL) $(PART_SDC) \
-	  flow/scripts/eco.tcl flow/sce_part/settings.tcl flow/sce_part/clock.tcl flow/sce_part/route.tcl,\
-	  SCE_LEVEL=sce_part $(OPENROAD) flow/scripts/eco.tcl)
+	  flow/scripts/eco_buffer.tcl flow/sce_part/settings.tcl flow/sce_part/clock.tcl flow/sce_part/route.tcl,\
+	  SCE_ECO_STEP=plan SCE_LEVEL=sce_part $(OPENROAD) flow/scripts/eco_buffer.tcl && \
+	  { SCE_ECO_STEP=apply SCE_LEVEL=sce_part $(OPENROAD) flow/scripts/eco_buffer.tcl || \
+	    SCE_ECO_STEP=apply SCE_LEVEL=sce_part $(OPENROAD) flow/scripts/eco_buffer.tcl; })
 
-final-part: route-part
-	$(call stage,$(BUILD)/sce_part/final.odb,$(BUILD)/sce_part/route.odb $(COMMON_TCL) $(PART_SDC) \
+final-part: eco-part
+	$(call stage,$(BUILD)/sce_part/final.odb,$(BUILD)/sce_part/eco.odb $(COMMON_TCL) $(PART_SDC) \
 	  flow/scripts/final.tcl flow/sce_part/settings.tcl,\
-	  SCE_LEVEL=sce_part $(OPENROAD) flow/scripts/final.tcl)
+	  SCE_ROUTED_STAGE=eco SCE_LEVEL=sce_part $(OPENROAD) flow/scripts/final.tcl)
 
 gds-part: final-part
 	$(call stage,$(BUILD)/sce_part/final.gds,$(BUILD)/sce_part/final.odb scripts/gds.sh,\
@@ -218,6 +222,8 @@ ifneq ($(ROUTES),side-by-side)
 route-top: | route-part
 endif
 
+# The top's ECO stage is not in the chain: its hold repair made no move in
+# ten minutes (flow/README.rst).
 eco-top: route-top
 	$(call stage,$(BUILD)/sce_top/eco.odb,$(BUILD)/sce_top/route.odb $(PART_CTS_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
 	  flow/scripts/eco.tcl flow/sce_top/settings.tcl flow/sce_top/clock.tcl flow/sce_top/route.tcl,\

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
-load_stage route
+# The partition's final reads its ECO stage (SCE_ROUTED_STAGE=eco).
+load_stage [expr {[info exists ::env(SCE_ROUTED_STAGE)] ? $::env(SCE_ROUTED_STAGE) : "route"}]
 set_propagated_clock [all_clocks]
 
 # NET NAMES

@@ -1,0 +1,243 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join $root flow $level clock.tcl]
+source [file join $root flow $level route.tcl]
+set ::clock_tree_built 1
+load_stage route {slow fast}
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Extraction drops the router's patches, and a detailed route after it rerouted
+# the whole partition (1.3 million violations in its first iteration). The
+# stage therefore runs twice: SCE_ECO_STEP=plan extracts and writes the edits
+# to eco_plan.txt, and SCE_ECO_STEP=apply makes them on a fresh database.
+set step $::env(SCE_ECO_STEP)
+set plan_file [file join $build eco_plan.txt]
+
+# SLEW TARGET
+# Rerouted nets read up to 36% more slew once extracted than their estimate,
+# so every choice below is made on extracted parasitics, against 0.28 ns
+# where the cells' limit is 0.32 ns.
+set slew_target 0.28
+set split_ratio 0.8
+set buffer_master BUFx12f_ASAP7_75t_L
+
+proc extract {name} {
+  global build platform
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
+  write_spef [file join $build $name.spef]
+  # Read once for each corner: read once, FF kept the slews of SS.
+  foreach corner {slow fast} { read_spef -corner $corner [file join $build $name.spef] }
+}
+
+proc pin_slew {pin} {
+  expr {[get_property $pin slew_max] * 1e-3}
+}
+
+proc net_source {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+}
+
+proc load_pins {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  return $loads
+}
+
+proc gate_enables {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend pins [get_pins [$inst getName]/SE] }
+  }
+  return $pins
+}
+
+# With both corners loaded, FF hold reads about 8 ps worse than with FF alone
+# (-9.0 against -0.5 ps on R6's routed database). Sign-off times FF alone.
+proc report_figures {label} {
+  global slew_target
+  puts "eco: $label"
+  foreach {side corner} {max slow min fast} {
+    set path [find_timing_paths -path_delay $side -corner $corner]
+    puts [format "eco: worst %s slack at %s %.1f ps to %s" $side $corner [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -digits 3
+  set worst 0
+  set over 0
+  foreach pin [gate_enables] {
+    set slew [pin_slew $pin]
+    if {$slew > $worst} { set worst $slew; set worst_pin [get_full_name $pin] }
+    if {$slew > $slew_target} { incr over }
+  }
+  puts [format "eco: worst SE slew %.3f ns on %s, %d SE pins over %.2f ns" $worst $worst_pin $over $slew_target]
+}
+
+# BEFORE
+if {$step eq "plan"} {
+  extract eco
+  report_figures before
+
+  # NETS TO SPLIT
+  # Clock-gate test enables over the slew target, and the nets of failing
+  # setup paths whose load pins read over 0.15 ns. Each such net keeps its
+  # near loads, and its far loads (over split_ratio of the net's worst slew)
+  # move to a new buffer.
+  set splits [dict create]
+  foreach pin [gate_enables] {
+    if {[pin_slew $pin] > $slew_target} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      dict set splits [$net getName] $net
+    }
+  }
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+      -group_path_count 100 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "input"} continue
+      if {[pin_slew $pin] < 0.15} continue
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      dict set splits [$net getName] $net
+    }
+  }
+
+  # BUFFER LOCATIONS
+  # Each buffer stands halfway between the driver and the far loads' centre,
+  # which halves both wires.
+  set plan [open $plan_file w]
+  dict for {name net} $splits {
+    set worst 0
+    foreach pin [load_pins $net] { set worst [expr {max($worst, [pin_slew $pin])}] }
+    set far {}
+    set x 0
+    set y 0
+    foreach pin [load_pins $net] {
+      if {[pin_slew $pin] < $split_ratio * $worst} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      lappend far [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      lassign [$iterm getAvgXY] found px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set source [net_source $net]
+    lassign [$source getAvgXY] found dx dy
+    set x [dbu [expr {($dx + $x / [llength $far]) / 2}]]
+    set y [dbu [expr {($dy + $y / [llength $far]) / 2}]]
+    puts [format "eco: net %s (driver %s, worst slew %.3f ns): %d of %d loads to a buffer at %.2f %.2f" \
+      $name [[$source getInst] getName] $worst [llength $far] [llength [load_pins $net]] $x $y]
+    puts $plan [list $name $x $y $far]
+  }
+  close $plan
+  exit
+}
+
+# BUFFERS
+# The edits go in with the global router's incremental mode open, so that it
+# lays guides for the new buffers' nets. Made before it, they were left with
+# no guides and no wires, and the detailed route reported no violation.
+remove_fillers
+set_routing_layers -signal M2-$max_layer -clock $clock_layers
+set_global_routing_layer_adjustment M2-$max_layer $route_adjustment
+global_route -start_incremental
+set added {}
+set plan [open $plan_file]
+foreach line [split [string trim [read $plan]] \n] {
+  lassign $line name x y far
+  set pins [lmap pin $far { get_pins $pin }]
+  insert_buffer -buffer_cell $buffer_master -load_pins $pins -location [list $x $y] \
+    -buffer_name eco_buffer -net_name eco_net
+  set buffer_name [[[net_source [[sta::sta_to_db_pin [lindex $pins 0]] getNet]] getInst] getName]
+  lappend added $buffer_name
+  puts "eco: $buffer_name ($buffer_master) on $name for [llength $pins] loads at $x $y"
+}
+close $plan
+
+# PLACEMENT
+# Every other cell is locked, so that legalising moves only the new buffers.
+set statuses [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getName] in $added} continue
+  dict set statuses [$inst getName] [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+dict for {name status} $statuses { [$block findInst $name] setPlacementStatus $status }
+
+# NETS TO ROUTE AGAIN
+# The router can stop with DRT-1231 on a pin of a net that was not touched.
+# That pin's nets are kept in eco_buffer_nets.txt, lose their wires in the
+# next run too, and the stage is run again.
+set touched [dict create]
+foreach name $added {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+set extra_file [file join $build eco_buffer_nets.txt]
+if {[file exists $extra_file]} {
+  set file [open $extra_file]
+  foreach name [split [string trim [read $file]]] {
+    if {$name ne ""} { dict set touched $name [$block findNet $name] }
+  }
+  close $file
+}
+dict for {name net} $touched {
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [llength $added] buffers added ([join $added {, }]), [dict size $touched] nets routed again: [join [dict keys $touched] {, }]"
+global_route -end_incremental -allow_congestion
+
+# DETAILED ROUTE
+set route_arguments [list -output_drc [file join $build eco_drc.rpt] \
+  -droute_end_iter $route_end_iteration -or_seed 1 -verbose 1]
+set trace [file join $build eco_trace.log]
+if {[catch {tee -file $trace [list detailed_route {*}$route_arguments]} message]} {
+  set file [open $trace]
+  set text [read $file]
+  close $file
+  if {[regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text match inst_name]} {
+    set file [open $extra_file a]
+    foreach iterm [[$block findInst $inst_name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      puts $file [$net getName]
+    }
+    close $file
+    puts "eco: DRT-1231 on $inst_name, its nets added to $extra_file"
+  }
+  error $message
+}
+set unrouted {}
+dict for {name net} $touched {
+  if {[$net getWire] eq "NULL"} { lappend unrouted $name }
+}
+if {[llength $unrouted]} { error "eco: nets left without wires: $unrouted" }
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_arguments
+}
+check_antennas -report_file [file join $build eco_antennas.rpt]
+
+# FILL
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+save_stage eco
+
+# AFTER
+extract eco
+report_figures after
