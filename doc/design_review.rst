@@ -217,6 +217,10 @@ run.
        the latest; flat hold at FF -20.7 ps, not met. Closure run R6: -79.4 to +44.3 ps, the index
        port's registers again the latest, and 117 ps after the spine's registers they feed (top
        setup -100.4 ps); flat hold at FF -5.5 ps on two endpoints, not met.
+       Closure run R7, with each return branch's head at its sinks' centre and fed by buffers at
+       most 60 um apart: -48.3 to +64.7 ps, the index port's registers now the earliest and the
+       spine's the latest; top setup -12.1 ps on one endpoint, flat hold at FF -3.9 ps on 15
+       endpoints, not met.
    * - C4
      - Once the boundary flops sit at the pins, every port from the top to a partition is a hold
        path between the two trees.

@@ -125,6 +125,17 @@ R6     top, R6's views             global route (j)  -2.4      -0.015     +16.1 
 R6     top, R6's views             FF hold, GRT (n)  +221.5    0.0        +0.7    --        --          --
 R6     top, R6's views             detailed route    --        --         --      --        0           --
 R6     top, R6's views             final (h)         -100.4    -10.82     +22.4   --        0           64,355 (i)
+R7     partition, R6's flow        route (q)         --        --         --      --        0           --
+R7     partition, R6's flow        ECO (h)           +2.5      0.0        --      --        0           --
+R7     partition, R6's flow        final (h)         +2.5      0.0        +5.3    --        0           84,486 (i)
+R7     top, fed return branches    placement         +17.8     0.0        --      --        --          --
+R7     top, fed return branches    clock tree (c)    -4.7      -0.005     +13.2   --        --          --
+R7     top, fed return branches    hold at FF (m)    +166.6    0.0        -6.4    --        --          --
+R7     top, fed return branches    global route      -381.3    n/a        +15.1   165       --          --
+R7     top, fed return branches    global route (j)  +21.0     0.0        +15.1   --        --          --
+R7     top, fed return branches    FF hold, GRT (n)  +196.0    0.0        +14.6   --        --          --
+R7     top, fed return branches    detailed route    --        --         --      --        0           --
+R7     top, fed return branches    final (h)         -12.1     -0.016     +25.3   --        0           64,315 (i)
 =====  ==========================  ================  ========  =========  ======  ========  ==========  ============
 
 (a) with an unfinished version of the run merge in the tree.
@@ -178,6 +189,7 @@ the setup column is FF's.
 the FF Liberty alone; the setup column is FF's.
 (o) stopped in its third iteration (26,507 and 6,416 violations after the first two).
 (p) after the first of two rounds of setup repair; the run was stopped in the second.
+(q) byte-identical to R6's ``route.odb``.
 
 Records:
 
@@ -196,3 +208,4 @@ Records:
 * :doc:`r4_partition` (R4: the partition again from R3's placement, hold margin 10 ps)
 * :doc:`r5_closure` (R5: supply-grid rail ends, FF hold on the global routes, stopped at detailed route)
 * :doc:`r6_closure` (R6: closure run, ``make signoff`` on a clean clone of ``9f8e3f3``)
+* :doc:`r7_closure` (R7: fed return branches at the top and the partition ECO stage, on a clean clone of ``7050807``)

@@ -40,6 +40,11 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after synthesis"
 
+# MERGED REGISTERS
+[[retimed]]
+registers = ["u_hash.forward_mask[0]", "u_hash.forward_mask[2]"]
+reason = "the RTL writes each pair of forward_mask bits with one value, and synthesis merges bits 0 and 2 into bits 1 and 3"
+
 # PARTITION BUDGETS
 # Every port is a flop on both sides, and the top keeps 650 ps of the period
 # for its own flop and the wire along the spine.

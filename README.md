@@ -7,40 +7,40 @@ the anchors are sorted, chained with Minimap2's gap cost and skip heuristic and 
 chain records on a second 64-bit AXI4-Stream. It is built in ASAP7 for a 900 MHz core clock as a
 top (`sce_top`) with four placements of one hardened partition (`sce_part`).
 
-![Routed top with its four partitions (closure run R6)](doc/layout.png)
+![Routed top with its four partitions (closure run R7)](doc/layout.png)
 
 **Status: not signed off.** Release 1.0 is commit `51928be`, recorded by run R2
-(`runs/r2_release.rst`). The figures below come from the later closure run R6 unless a row names
-another: `make -k -j4 signoff ROUTES=side-by-side SIGNOFF_FLAGS=--record` on a clean clone of
-commit `9f8e3f3` with `build/` empty (`runs/r6_closure.rst`). Its make was stopped once by mistake
-and started again in the same folder, where every finished stage read `inputs unchanged`; from
-the restart both levels reached GDS in 1 h 54 min and every check ended in 2 h 37 min. The
-partition ends in `SIGNOFF FAIL` (24 passed; failed: rtl, a fault of the check's matching listed
-as a `tool:` row, and ir, whose stale pending row is removed; open: slack and electrical) and the
-top in `SIGNOFF FAIL` (23 passed; failed: ir, whose stale pending row is removed; open: slack,
-clocks, electrical, levels and goals). With the pending list of this commit every failing check
-of R6 is on that list (`ir` and `rtl` run again on R6's databases). What is open is listed below
-and in `signoff/pending`.
+(`runs/r2_release.rst`). The figures below come from closure run R7 unless a row names another
+(`runs/r7_closure.rst`). R7 rebuilt both levels on a clean clone of commit `7050807` with
+`build/` empty, `make -k -j4 route-part route-top` in 3 h 39 min (the partition's detailed route
+ran beside other jobs), and was then pulled to `92c7762` for `make -k -j4 signoff
+SIGNOFF_FLAGS=--record`. The partition's ECO stage of `92c7762` ran in a trial folder on a routed
+partition database whose checksum equals R7's, in 45 min, and its result was copied into R7's
+build, where make read it as unchanged.
 
-- The partition is within one setup endpoint and three slew pins of its limits: setup -2.7 ps at
-  SS on one clock-gate enable (R4: -35.7 ps over 39 endpoints), hold met at SS, TT and FF (R4:
-  -18.8 ps at FF), and 3 test-enable pins of one clock gate's copies over the slew limit at SS.
-  Timing-driven placement took its global route from -104.3 to -36.6 ps before repair and a
-  second round of repair there to +36.7 ps.
-- IR drop is met at both levels and summed: the partition reads 0.39% (R4: 0.889%, from clock
-  leaf buffers on rails fed from one end beside the macros), the top 1.79% (R3: 2.255%, from the
-  channel's outer rails), and their sum 2.180% per rail against 3% (R3: 3.143%). Stripe pairs at
-  the long rail ends and a smaller grid keep-out round the partitions closed both.
-- The top is not closed. Its setup is -100.4 ps (R3: -41.4 ps). The index port's registers on
-  the north band's return branch are clocked about 117 ps after the spine's registers that they
-  feed, and the global routes' parasitics read the path's long nets short, so repair there left
-  it at +3.6 ps. The same branch fails the port-register skew (66.8 ps against 55.6), and the
-  index port's read data misses hold at FF by 11.4 ps (R3: 27.5 ps).
-- Flat timing repeats the top's setup miss (-100.4 ps), holds at FF to -5.5 ps on two endpoints
-  (R3: -20.7 ps over 169), meets the partition budgets at all four placements with at least
-  97.7 ps left, and misses the clock insertion (672.3 ps against 595) and skew (132.3 ps against
-  100) targets.
-- Every mutant survivor of the functional mode that has an equivalence argument is now proved:
+- **The partition is signed off on R7's databases**: `SIGNOFF PASS sce_part: 29 passed`, from
+  `signoff run signoff/sce_part.toml` with its own `--out` and the pending list and
+  configuration of this commit. Setup is +2.5 ps at SS, hold +0.1 ps at FF, and no pin is over
+  the slew limit, after the ECO stage put 5 BUFx12f on the clock-gate test enables and the
+  gate-enable path (R6: -2.7 ps and 3 slew pins). The `rtl` check passes with the two
+  `forward_mask` bits that synthesis merges listed under `[[retimed]]`, as the check's note
+  asks; its `tool:` row is removed. The make's own partition run, on the pending list of
+  `92c7762`, read `SIGNOFF OPEN` on that row alone.
+- **The top is within 12.1 ps of setup and 2.9 ps of hold.** Each return branch's head now
+  stands at its sinks' centre, fed from the H centre by buffers at most 60 um apart, and the
+  band is balanced at or below the spine. The index port's registers, 117 ps late in R6, now
+  lead the spine, so top setup went from -100.4 to -12.1 ps (one endpoint) and the port-register
+  skew from 66.8 to 55.1 ps against 55.6 ps. FF hold misses by 2.9 ps on 4 endpoints, from the
+  band's registers into the spine's. Global route closed in one round of repair (8 min against
+  54). The make's top run read `SIGNOFF FAIL` with 24 passed, failed only on its stale clocks
+  and electrical rows (removed) and open on slack, levels and goals. `levels` passes against the
+  partition's passing run (`--only levels`), so with this commit's pending list the top is open
+  on slack and on the die-aspect goal alone; the full top run was not repeated with that list.
+- Flat timing reads setup -12.1 ps and FF hold -3.9 ps (15 endpoints), meets the partition
+  budgets at all four placements, and misses the clock insertion (699.7 ps against 595) and skew
+  (113.0 ps against 100) targets.
+- IR drop is met at both levels: 0.393% in the partition and 1.72% at the top.
+- Every mutant survivor of the functional mode that has an equivalence argument is proved:
   partition 95 and 99 and top 13, 95 and 105 (`make formal-mutants`), top 13 under the
   specification's minimum reset length and partition 95 under the interface rule that `lkr_`
   beats come only for open lookups. Partition 107 and top 15 change only the cycle in which an
@@ -54,39 +54,40 @@ that RTL.
 ## Targets
 
 Figures are at the slow corner (SS, LVT first) with 5% derate and 33 ps uncertainty unless a
-corner is named; `runs/runs.rst` holds the runs. R6 is the closure run at commit `9f8e3f3`: the
-flow of that commit built both levels on a clean clone, and the sign-off runs and own checks ran
-with its configurations and pending list. R2 is release 1.0 at commit `51928be`.
+corner is named; `runs/runs.rst` holds the runs. R7 is the closure run on a clean clone of
+commit `7050807`, signed off at commit `92c7762` (`runs/r7_closure.rst`). "R7 sign-off" is the
+make's run with the pending list of `92c7762` unless the partition's passing run of this commit is
+named. R2 is release 1.0 at commit `51928be`.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| global route overflow | 0 | 0 in the partition; 15 at the top's first global route (R3: 0), which the detailed route cleared | R6 |
-| detailed route violations | 0 | 0 at both levels, 13 iterations (partition) and 5 (top) | R6 |
-| setup and hold, partition alone, extracted | >= 0 | setup -2.7 ps at SS (1 endpoint; R4: -35.7 ps over 39, R3: -45.7 ps); hold met at SS, TT and FF (R4: -18.8 ps at FF) | R6 sign-off |
-| setup and hold, top against the partition's views, extracted | >= 0 | setup -100.4 ps at SS (669 endpoints; R3: -41.4 ps over 211); hold met at SS and TT, -11.4 ps at FF (28 endpoints; R3: -27.5 ps over 189) | R6 sign-off |
-| setup WNS, both levels flat, extracted | >= 0 | -100.4 ps at SS (673 endpoints; R3: -81.1 ps) | R6, `make flat-timing` |
-| hold WNS, both levels flat, extracted | >= 0 | +14.2 ps at SS, -5.5 ps at FF (2 endpoints; R3: -20.7 ps over 169) | R6, `make flat-timing` |
-| clock insertion delay | <= 595 ps | 672.3 ps (R3: 686.9 ps) | R6, `make flat-timing` |
-| clock skew across both levels, one derate | <= 100 ps | 132.3 ps (204.1 ps with early and late); R3: 130.3 ps | R6, `make flat-timing` |
-| skew inside a partition | <= 40 ps | 70.3 ps (R3: 66.1 ps) | R6, `make flat-timing` |
-| partition clock pins: spread, trunk | <= 15 ps, <= 290 ps | 13.1 ps, 322.1 to 335.2 ps | R6, `make flat-timing` |
-| partition pin to its sinks | <= 290 ps | 337.0 to 337.2 ps | R6, `make flat-timing` |
-| top sinks against the partitions' mean | 0 to 30 ps under | -79.4 to +44.3 ps (R3: -72.6 to +57.7 ps) | R6, `make flat-timing` |
-| SRAM clock pins after their registers' mean | 0 to +30 ps | +6.8 to +46.4 ps | R6, `make flat-timing` |
-| partition budget (461 ps inside) at all four placements | met | met, at least 97.7 ps left (R3: 28.1 ps) | R6, `make flat-timing` |
-| port-register skew at the top | <= 55.6 ps (5%) | 66.8 ps at SS (R3: 74.9 ps) | R6 sign-off (clocks) |
+| global route overflow | 0 | 0 in the partition; 165 on M6 at the top's first global route (R6: 15), which the detailed route cleared | R7 |
+| detailed route violations | 0 | 0 at both levels, 13 iterations (partition) and 9 (top), and 0 after the partition's ECO | R7 |
+| setup and hold, partition alone, extracted | >= 0 | setup +2.5 ps at SS (R6: -2.7 ps); hold +10.4, +5.1 and +0.1 ps at SS, TT and FF | R7, partition sign-off of this commit (PASS) |
+| setup and hold, top against the partition's views, extracted | >= 0 | setup -12.1 ps at SS (1 endpoint; R6: -100.4 ps over 669); hold met at SS and TT, -2.9 ps at FF (4 endpoints; R6: -11.4 ps over 28) | R7 sign-off |
+| setup WNS, both levels flat, extracted | >= 0 | -12.1 ps at SS (1 endpoint; R6: -100.4 ps) | R7, `make flat-timing` |
+| hold WNS, both levels flat, extracted | >= 0 | +9.5 ps at SS, -3.9 ps at FF (15 endpoints; R6: -5.5 ps over 2) | R7, `make flat-timing` |
+| clock insertion delay | <= 595 ps | 699.7 ps (R6: 672.3 ps) | R7, `make flat-timing` |
+| clock skew across both levels, one derate | <= 100 ps | 113.0 ps (185.9 ps with early and late); R6: 132.3 ps | R7, `make flat-timing` |
+| skew inside a partition | <= 40 ps | 70.3 ps (R6: 70.3 ps) | R7, `make flat-timing` |
+| partition clock pins: spread, trunk | <= 15 ps, <= 290 ps | 15.6 ps, 336.7 to 352.3 ps | R7, `make flat-timing` |
+| partition pin to its sinks | <= 290 ps | 337.1 to 337.7 ps | R7, `make flat-timing` |
+| top sinks against the partitions' mean | 0 to 30 ps under | -48.3 to +64.7 ps (R6: -79.4 to +44.3 ps) | R7, `make flat-timing` |
+| SRAM clock pins after their registers' mean | 0 to +30 ps | +6.8 to +46.4 ps | R7, `make flat-timing` |
+| partition budget (461 ps inside) at all four placements | met | met, at least 50.4 ps left (R6: 97.7 ps) | R7, `make flat-timing` |
+| port-register skew at the top | <= 55.6 ps (5%) | 55.1 ps at SS (R6: 66.8 ps) | R7 sign-off (clocks) |
 | utilization at RTL freeze | 53%, 52% | 53.1% (P4), 52.2% (T3) | `make targets-part`, `make targets-top` |
-| SLVT share per level | <= 28% | 0% of 84,481 (partition) and of 64,355 cells (top), LVT only | R6, `make targets-part`, `make targets-top` |
-| utilization on the final database (figure) | -- | 55.4% (partition), 56.2% (top) | R6 |
-| scan shift through every chain | all pass | 4 of 4 (partition), 21 of 21 (top with four partitions) | R6, `make scan-shift-part`, `make scan-shift-top` |
+| SLVT share per level | <= 28% | 0% of 84,486 (partition) and of 64,315 cells (top), LVT only | R7, `make targets-part`, `make targets-top` |
+| utilization on the final database (figure) | -- | 55.4% (partition), 56.1% (top) | R7 |
+| scan shift through every chain | all pass | 4 of 4 (partition), 21 of 21 (top with four partitions) | R7, `make scan-shift-part`, `make scan-shift-top` |
 | throughput, scaled to 8 lanes | >= 900 anchors per 1,000 cycles | 958 (479 at 4 lanes); 972 at 1.36 anchors per index access (run `sparse`) | top bench `workload`, `sparse` |
-| static IR drop per rail, summed over both levels | <= 3% | 2.180% (0.393% + 1.787%); R3: 3.143% | R6 sign-off, `make ir-sum` |
-| static IR drop, partition alone | <= 0.75% | 0.39% on VDD, 0.33% on VSS (R4: 0.861% and 0.889%) | R6 sign-off |
-| static IR drop, top alone | <= 2.25% | 1.72% on VDD, 1.79% on VSS (R3: 2.255% on VDD) | R6 sign-off |
-| slew and capacitance | none over | 3 pins over the slew limit at SS (partition), 2 (top); none over capacitance | R6 sign-off |
-| die outline | 222.048 x 167.400 and 531.360 x 355.320 um at RTL freeze, area within 1% | as at RTL freeze; areas 37,171 and 188,803 um2; top aspect 1.495 | R6, sign-off goals (partition), `make targets-top` |
-| logic cells | 77,000 and 47,000 in the size check | 77,902 and 47,061 at synthesis | R6 sign-off (size) |
-| front sign-off (lock, design, bench, coverage, mutants) | PASS | PASS at both levels | R6 sign-off |
+| static IR drop per rail, summed over both levels | <= 3% | 2.115% (0.393% + 1.722%); R6: 2.180% | R7 sign-off, `make ir-sum` |
+| static IR drop, partition alone | <= 0.75% | 0.393% | R7 sign-off |
+| static IR drop, top alone | <= 2.25% | 1.722% | R7 sign-off |
+| slew and capacitance | none over | none over at either level (R6: 3 slew pins in the partition, 2 at the top) | R7 sign-off |
+| die outline | 222.048 x 167.400 and 531.360 x 355.320 um at RTL freeze, area within 1% | as at RTL freeze; areas 37,171 and 188,803 um2; top aspect 1.495 | R7, sign-off goals (partition), `make targets-top` |
+| logic cells | 77,000 and 47,000 in the size check | 77,902 and 47,061 at synthesis | R7 sign-off (size) |
+| front sign-off (lock, design, bench, coverage, mutants) | PASS | PASS at both levels | R7 sign-off |
 | CI (`bash .ci/run`) from a fresh clone | passes | passed (1,045 s, beside the top's sign-off run) | commit `84bd824` |
 
 ## Layout of the repository
@@ -111,9 +112,8 @@ with its configurations and pending list. R2 is release 1.0 at commit `51928be`.
 The project needs OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD and OpenSTA, Yosys with
 the slang front end, KLayout with its Python module, Verilator, Icarus Verilog, ImageMagick (for
 `make picture-part`), Python 3 with pytest, rumur (for `make model`) and the installed `signoff`
-command, which is the project's sign-off. Only `SIGNOFF PASS` counts as signed off. One item is
-held to be a fault of the command rather than the design, the partition's `rtl` check on closure
-run R6, and stays open in a pending row that starts with `tool:` (see Open).
+command, which is the project's sign-off. Only `SIGNOFF PASS` counts as signed off. No item is
+held to be a fault of the command at present.
 
 ## Use
 
@@ -127,7 +127,7 @@ run R6, and stays open in a pending row that starts with `tool:` (see Open).
 | `make -j4 signoff ROUTES=side-by-side` | both levels from a clean checkout to GDS, `signoff run` on each (the partition's beside the top's build), then the own checks, each whatever an earlier one gave; the release run adds `SIGNOFF_FLAGS=--record` and is followed by `signoff run signoff/NAME.toml --release --out build/signoff/release_NAME` on each level. `ROUTES=side-by-side` runs the two detailed routes together, which needs about 51 GB with swap |
 | `make handoff` | the hand-off views of both levels into `build/handoff/` (`doc/integration.rst`, Hand-off views); on R2's databases all 18 in 153 s |
 | `make pin-tables`, `make check-pin-tables` | the pin tables in `doc/` from the final databases, and their check |
-| `make eco-part`, `make eco-top` | the ECO stage on the routed database, not in the chain to `final` (see Open) |
+| `make eco-part`, `make eco-top` | the ECO stage on the routed database: the partition's is in the chain to `final`, the top's is not (see Open) |
 | `make formal-mutants` | the equivalence proofs of the mutant survivors (`tb/formal/`) |
 | `make picture-top`, `make picture-part` | the layout pictures in `doc/` |
 | `make flat-timing` | flat timing of both levels with extracted parasitics, insertion, skew and partition budgets |
@@ -144,26 +144,17 @@ cache folder; everything in it is rebuilt from committed files.
 
 The open items, each with its figure, are in `signoff/pending`. The main ones:
 
-- The top's clock: the north band's return branch clocks the index port's registers about
-  117 ps after the spine's registers that they feed. Top setup (-100.4 ps), the port-register
-  skew (66.8 ps), the index port's FF hold (-11.4 ps) and the top sinks' spread (-79.4 to
-  +44.3 ps) all come from it. A third return branch for the port registers was tried on R5's
-  placed top and spread them more (`flow/README.rst`).
-- The top loses 98 ps of setup from global route to sign-off (R3: 50 ps). On the worst path the
-  global routes' parasitics gave the last net 23.6 fF and 32.6 ps of wire, extraction 33.0 fF
-  and 80.8 ps (`runs/r6_closure.rst`).
-- Clock insertion (672.3 ps against 595) and skew (132.3 ps against 100, 70.3 ps inside a
-  partition against 40) are not met.
-- The partition's last setup path (-2.7 ps, `u_anchor.anchor_count[2]` into the enable of
-  `u_anchor.u_word_gate.u_icg`) and the 3 slew pins at SS (test enables of the same gate's
-  copies) are left for an ECO on the routed database. The ECO stage (`make eco-part`) is not in the
-  chain to `final`; its repairs made no move on earlier databases.
+- Top setup misses by 12.1 ps on one endpoint, from the band's `u_lookup.u_index.beat_id[0]` to
+  `u_lookup.u_fetch.fill_bucket[19]` through eight BUFx2 and BUFx3 from synthesis that drive long
+  wires at up to 145 ps of slew. FF hold misses by 2.9 ps on 4 endpoints from the band's
+  registers into the spine's, now that the band leads. The top's ECO stage, which would size that
+  chain and pad those endpoints, is not in the chain to `final`.
+- Clock insertion (699.7 ps against 595) and skew (113.0 ps against 100, 70.3 ps inside a
+  partition against 40) are not met. The band's feed and head still read later extracted than
+  estimated, and the spine's sinks now sit above the partitions' mean.
 - The clock-gate enables fan out to every copy of their gate with no duplicated last gate
   (design review row C5), and the partition's minimum input delays are still 0 against the
   partitions' mean clock arrival (row C4).
-- The sign-off `rtl` check reports 18 `u_hash` registers of the partition as differing from the
-  RTL on R6's netlist, which `equiv` proves equal to the synthesized netlist whose R4 route passed
-  `rtl` (`tool:` row in `signoff/pending`); no own check stands in beyond that argument.
 - The die-aspect goal reads figures named `width_um` and `height_um`, which the sign-off command
   writes as `die_width_um` and `die_height_um`, so it stays open; `make targets-top` reads 1.495.
 - Slew repair builds chains of buffers along a net's tree; timing-driven placement removed most of
