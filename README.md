@@ -88,7 +88,7 @@ named. R2 is release 1.0 at commit `51928be`.
 | die outline | 222.048 x 167.400 and 531.360 x 355.320 um at RTL freeze, area within 1% | as at RTL freeze; areas 37,171 and 188,803 um2; top aspect 1.495 | R7, sign-off goals (partition), `make targets-top` |
 | logic cells | 77,000 and 47,000 in the size check | 77,902 and 47,061 at synthesis | R7 sign-off (size) |
 | front sign-off (lock, design, bench, coverage, mutants) | PASS | PASS at both levels | R7 sign-off |
-| CI (`bash .ci/run`) from a fresh clone | passes | passed (1,045 s, beside the top's sign-off run) | commit `84bd824` |
+| CI (`bash .ci/run`) from a fresh clone | passes | passed in about 15 min with an empty HOME | commit `3337f22` |
 
 ## Layout of the repository
 
