@@ -222,17 +222,21 @@ ifneq ($(ROUTES),side-by-side)
 route-top: | route-part
 endif
 
-# The top's ECO stage is not in the chain: its hold repair made no move in
-# ten minutes (flow/README.rst).
+# The top's ECO stage (flow/scripts/eco_buffer.tcl) sizes up the small
+# synthesis buffers of failing setup paths and pads the register data pins of
+# its FF hold misses, timed on FF alone in a step of its own (plan_hold).
 eco-top: route-top
 	$(call stage,$(BUILD)/sce_top/eco.odb,$(BUILD)/sce_top/route.odb $(PART_CTS_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
-	  flow/scripts/eco.tcl flow/sce_top/settings.tcl flow/sce_top/clock.tcl flow/sce_top/route.tcl,\
-	  SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/eco.tcl)
+	  flow/scripts/eco_buffer.tcl flow/sce_top/settings.tcl flow/sce_top/clock.tcl flow/sce_top/route.tcl,\
+	  SCE_ECO_STEP=plan SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/eco_buffer.tcl && \
+	  SCE_ECO_STEP=plan_hold SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/eco_buffer.tcl && \
+	  { SCE_ECO_STEP=apply SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/eco_buffer.tcl || \
+	    SCE_ECO_STEP=apply SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/eco_buffer.tcl; })
 
-final-top: route-top
-	$(call stage,$(BUILD)/sce_top/final.odb,$(BUILD)/sce_top/route.odb $(PART_CTS_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
+final-top: eco-top
+	$(call stage,$(BUILD)/sce_top/final.odb,$(BUILD)/sce_top/eco.odb $(PART_CTS_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
 	  flow/scripts/final.tcl flow/sce_top/settings.tcl,\
-	  SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/final.tcl)
+	  SCE_ROUTED_STAGE=eco SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/final.tcl)
 
 gds-top: final-top gds-part
 	$(call stage,$(BUILD)/sce_top/final.gds,$(BUILD)/sce_top/final.odb $(BUILD)/sce_part/final.gds scripts/gds.sh,\

@@ -2,7 +2,9 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join $root flow $level clock.tcl]
 source [file join $root flow $level route.tcl]
 set ::clock_tree_built 1
-load_stage route {slow fast}
+set step $::env(SCE_ECO_STEP)
+# The hold plan times FF alone, as sign-off does (see report_figures).
+load_stage route [expr {$step eq "plan_hold" ? "fast" : "slow fast"}]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -10,8 +12,10 @@ set block [ord::get_db_block]
 # the whole partition (1.3 million violations in its first iteration). The
 # stage therefore runs twice: SCE_ECO_STEP=plan extracts and writes the edits
 # to eco_plan.txt, and SCE_ECO_STEP=apply makes them on a fresh database.
-set step $::env(SCE_ECO_STEP)
 set plan_file [file join $build eco_plan.txt]
+set size_file [file join $build eco_size.txt]
+set hold_candidate_file [file join $build eco_hold_candidates.txt]
+set hold_file [file join $build eco_hold.txt]
 
 # SLEW TARGET
 # Rerouted nets read up to 36% more slew once extracted than their estimate,
@@ -70,6 +74,7 @@ proc report_figures {label} {
   report_tns -digits 1
   report_check_types -max_slew -max_capacitance -digits 3
   set worst 0
+  set worst_pin none
   set over 0
   foreach pin [gate_enables] {
     set slew [pin_slew $pin]
@@ -107,6 +112,58 @@ if {$step eq "plan"} {
     }
   }
 
+  # BUFFERS TO SIZE
+  # A level that sets eco_size_master (the top) also sizes up the small
+  # buffers from synthesis on failing setup paths at SS whose output net has a
+  # load pin over eco_size_slew. Closure run R7's last top path ran through
+  # eight BUFx2 and BUFx3 driving long wires at 75 to 145 ps of slew.
+  set size_out [open $size_file w]
+  if {[info exists eco_size_master]} {
+    set sizes [dict create]
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+        -group_path_count 100 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ni $eco_size_from} continue
+        set worst 0
+        foreach load [load_pins [$iterm getNet]] { set worst [expr {max($worst, [pin_slew $load])}] }
+        if {$worst < $eco_size_slew} continue
+        if {![dict exists $sizes [$inst getName]]} {
+          puts [format "eco: size %s (%s, load slew %.3f ns) to %s" [$inst getName] \
+            [[$inst getMaster] getName] $worst $eco_size_master]
+        }
+        dict set sizes [$inst getName] $eco_size_master
+      }
+    }
+    dict for {name master} $sizes { puts $size_out [list $name $master] }
+  }
+  close $size_out
+
+  # HOLD CANDIDATES
+  # A level that sets eco_hold_master (the top) pads the data pins of its
+  # fast-corner hold misses. This step reads both corners, where FF hold reads
+  # worse than alone, so it lists every register data pin within 20 ps of the
+  # hold target, with its setup slack at SS, for the plan_hold step.
+  set candidates [open $hold_candidate_file w]
+  close [open $hold_file w]
+  if {[info exists eco_hold_master]} {
+    foreach path [find_timing_paths -path_delay min -corner fast \
+        -slack_max [expr {$eco_hold_target + 20.0}] -group_path_count 2000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} continue
+      if {[[[$iterm getInst] getMaster] isBlock]} continue
+      set setup_paths [find_timing_paths -path_delay max -corner slow -to $pin]
+      set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e6}]
+      puts $candidates [list [get_full_name $pin] $setup]
+    }
+  }
+  close $candidates
+
   # BUFFER LOCATIONS
   # Each buffer stands halfway between the driver and the far loads' centre,
   # which halves both wires.
@@ -137,6 +194,52 @@ if {$step eq "plan"} {
   exit
 }
 
+# HOLD PLAN
+# On FF alone and the plan's extraction: each register data pin under
+# eco_hold_target gets as many eco_hold_master cells as the miss needs at
+# eco_hold_step each (at most three), placed at its register, if its setup
+# slack at SS is at least eco_hold_setup_margin.
+if {$step eq "plan_hold"} {
+  set out [open $hold_file w]
+  if {[info exists eco_hold_master]} {
+    read_spef -corner fast [file join $build eco.spef]
+    set setups [dict create]
+    set file [open $hold_candidate_file]
+    foreach line [split [string trim [read $file]] \n] {
+      if {$line ne ""} { dict set setups [lindex $line 0] [lindex $line 1] }
+    }
+    close $file
+    set padded 0
+    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $eco_hold_target \
+        -group_path_count 2000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      set slack [get_property $path slack]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        puts [format "eco: hold %.1f ps at port %s not padded" $slack $name]
+        continue
+      }
+      if {![dict exists $setups $name]} {
+        error "eco: hold miss $name ($slack ps) is not in the plan step's candidates"
+      }
+      set setup [dict get $setups $name]
+      if {$setup < $eco_hold_setup_margin} {
+        puts [format "eco: hold %.1f ps at %s not padded, setup slack at SS %.1f ps" $slack $name $setup]
+        continue
+      }
+      set count [expr {min(3, int(ceil(($eco_hold_target - $slack) / $eco_hold_step)))}]
+      lassign [$iterm getAvgXY] found x y
+      puts [format "eco: hold %.1f ps at %s (setup %.1f ps): %d x %s" $slack $name $setup $count $eco_hold_master]
+      puts $out [list $name $count [dbu $x] [dbu $y]]
+      incr padded
+    }
+    puts "eco: $padded data pins to pad for hold"
+  }
+  close $out
+  exit
+}
+
 # BUFFERS
 # The edits go in with the global router's incremental mode open, so that it
 # lays guides for the new buffers' nets. Made before it, they were left with
@@ -157,6 +260,29 @@ foreach line [split [string trim [read $plan]] \n] {
   puts "eco: $buffer_name ($buffer_master) on $name for [llength $pins] loads at $x $y"
 }
 close $plan
+set file [open $size_file]
+foreach line [split [string trim [read $file]] \n] {
+  if {$line eq ""} continue
+  lassign $line name master
+  replace_cell $name $master
+  lappend added $name
+  puts "eco: $name sized to $master"
+}
+close $file
+if {[file exists $hold_file]} {
+  set file [open $hold_file]
+  foreach line [split [string trim [read $file]] \n] {
+    if {$line eq ""} continue
+    lassign $line name count x y
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $eco_hold_master -load_pins [list [get_pins $name]] \
+        -location [list $x $y] -buffer_name eco_hold -net_name eco_hold_net
+      lappend added [[[net_source [[sta::sta_to_db_pin [get_pins $name]] getNet]] getInst] getName]
+    }
+    puts "eco: $count x $eco_hold_master before $name"
+  }
+  close $file
+}
 
 # PLACEMENT
 # Every other cell is locked, so that legalising moves only the new buffers.
@@ -197,7 +323,7 @@ dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "eco: [llength $added] buffers added ([join $added {, }]), [dict size $touched] nets routed again: [join [dict keys $touched] {, }]"
+puts "eco: [llength $added] cells added or sized ([join $added {, }]), [dict size $touched] nets routed again: [join [dict keys $touched] {, }]"
 global_route -end_incremental -allow_congestion
 
 # DETAILED ROUTE
