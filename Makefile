@@ -227,7 +227,7 @@ endif
 # its FF hold misses, timed on FF alone in a step of its own (plan_hold).
 eco-top: route-top
 	$(call stage,$(BUILD)/sce_top/eco.odb,$(BUILD)/sce_top/route.odb $(PART_CTS_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
-	  flow/scripts/eco_buffer.tcl flow/sce_top/settings.tcl flow/sce_top/clock.tcl flow/sce_top/route.tcl,\
+	  flow/scripts/eco_buffer.tcl flow/sce_top/settings.tcl flow/sce_top/clock.tcl flow/sce_top/route.tcl flow/sce_top/eco.tcl,\
 	  SCE_ECO_STEP=plan SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/eco_buffer.tcl && \
 	  SCE_ECO_STEP=plan_hold SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/eco_buffer.tcl && \
 	  { SCE_ECO_STEP=apply SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/eco_buffer.tcl || \

@@ -1,6 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join $root flow $level clock.tcl]
 source [file join $root flow $level route.tcl]
+# A level's own ECO settings (the top's sizing and hold pads).
+set level_settings [file join $root flow $level eco.tcl]
+if {[file exists $level_settings]} { source $level_settings }
 set ::clock_tree_built 1
 set step $::env(SCE_ECO_STEP)
 # The hold plan times FF alone, as sign-off does (see report_figures).
