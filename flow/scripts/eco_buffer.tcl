@@ -70,7 +70,8 @@ proc report_figures {label} {
   global slew_target
   puts "eco: $label"
   foreach {side corner} {max slow min fast} {
-    set path [find_timing_paths -path_delay $side -corner $corner]
+    # One path per path group (the top has three); the worst first.
+    set path [lindex [find_timing_paths -path_delay $side -corner $corner -sort_by_slack] 0]
     puts [format "eco: worst %s slack at %s %.1f ps to %s" $side $corner [get_property $path slack] \
       [get_full_name [get_property $path endpoint]]]
   }
