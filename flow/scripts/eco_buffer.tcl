@@ -155,9 +155,14 @@ if {$step eq "plan"} {
   set candidates [open $hold_candidate_file w]
   close [open $hold_file w]
   if {[info exists eco_hold_master]} {
+    # A search frees the paths of the one before it, so the endpoints are
+    # collected first.
+    set endpoints {}
     foreach path [find_timing_paths -path_delay min -corner fast \
         -slack_max [expr {$eco_hold_target + 20.0}] -group_path_count 2000 -endpoint_path_count 1] {
-      set pin [get_property $path endpoint]
+      lappend endpoints [get_property $path endpoint]
+    }
+    foreach pin $endpoints {
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL" || $iterm eq ""} continue
       if {[[[$iterm getInst] getMaster] isBlock]} continue
