@@ -211,7 +211,8 @@ if {$step eq "plan"} {
 if {$step eq "plan_hold"} {
   set out [open $hold_file w]
   if {[info exists eco_hold_master]} {
-    read_spef -corner fast [file join $build eco.spef]
+    # With one corner loaded there is one scene, not named after it.
+    read_spef [file join $build eco.spef]
     set setups [dict create]
     set file [open $hold_candidate_file]
     foreach line [split [string trim [read $file]] \n] {
@@ -219,7 +220,7 @@ if {$step eq "plan_hold"} {
     }
     close $file
     set padded 0
-    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $eco_hold_target \
+    foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_target \
         -group_path_count 2000 -endpoint_path_count 1] {
       set pin [get_property $path endpoint]
       set name [get_full_name $pin]
