@@ -136,6 +136,14 @@ R7     top, fed return branches    global route (j)  +21.0     0.0        +15.1 
 R7     top, fed return branches    FF hold, GRT (n)  +196.0    0.0        +14.6   --        --          --
 R7     top, fed return branches    detailed route    --        --         --      --        0           --
 R7     top, fed return branches    final (h)         -12.1     -0.016     +25.3   --        0           64,315 (i)
+R8     partition, clean make       ECO (h)           +2.5      0.0        --      --        0           --
+R8     partition, clean make       final (h)         +2.5      0.0        +5.3    --        0           84,486 (i)
+R8     top, clean make             clock tree (c)    -4.7      -0.005     +13.2   --        --          --
+R8     top, clean make             global route (j)  +21.0     0.0        +15.1   --        --          --
+R8     top, clean make             detailed route    --        --         --      --        0           --
+R8     top, clean make             final (h)         -12.1     -0.016     +25.3   --        0           64,315 (i)
+R8     top, ECO on R8 (r)          ECO (s)           +3.3      0.0        --      --        0           --
+R8     top, ECO on R8 (r)          final (h)         -4.3 (t)  -0.004     +25.3   --        0           --
 =====  ==========================  ================  ========  =========  ======  ========  ==========  ============
 
 (a) with an unfinished version of the run merge in the tree.
@@ -190,6 +198,13 @@ the FF Liberty alone; the setup column is FF's.
 (o) stopped in its third iteration (26,507 and 6,416 violations after the first two).
 (p) after the first of two rounds of setup repair; the run was stopped in the second.
 (q) byte-identical to R6's ``route.odb``.
+(r) the top's ECO stage of commit ``d8c591b`` on a copy of R8's build, in a folder of its own.
+(s) the stage's own report after its edits, extracted, SS and FF loaded together.
+(t) ``scan_en`` into ``u_part3``, timed only in the flow's constraints; the sign-off's ``func``
+    mode holds ``scan_en`` at 0, and its slack check passes on this database.
+
+R8 is one clean ``make signoff`` of commit ``f3f17fe`` (release 1.1). Every figure it shares with
+R7 is equal, so its rows up to the top's final repeat R7's.
 
 Records:
 
@@ -209,3 +224,4 @@ Records:
 * :doc:`r5_closure` (R5: supply-grid rail ends, FF hold on the global routes, stopped at detailed route)
 * :doc:`r6_closure` (R6: closure run, ``make signoff`` on a clean clone of ``9f8e3f3``)
 * :doc:`r7_closure` (R7: fed return branches at the top and the partition ECO stage, on a clean clone of ``7050807``)
+* :doc:`r8_closure` (R8: release 1.1, one clean ``make signoff`` of ``f3f17fe`` in 3 h 53 min, and the top's ECO stage on its routed database)

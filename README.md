@@ -7,39 +7,42 @@ the anchors are sorted, chained with Minimap2's gap cost and skip heuristic and 
 chain records on a second 64-bit AXI4-Stream. It is built in ASAP7 for a 900 MHz core clock as a
 top (`sce_top`) with four placements of one hardened partition (`sce_part`).
 
-![Routed top with its four partitions (closure run R7)](doc/layout.png)
+![Routed top with its four partitions (closure runs R7 and R8, which are equal)](doc/layout.png)
 
-**Status: not signed off.** Release 1.0 is commit `51928be`, recorded by run R2
-(`runs/r2_release.rst`). The figures below come from closure run R7 unless a row names another
-(`runs/r7_closure.rst`). R7 rebuilt both levels on a clean clone of commit `7050807` with
-`build/` empty, `make -k -j4 route-part route-top` in 3 h 39 min (the partition's detailed route
-ran beside other jobs), and was then pulled to `92c7762` for `make -k -j4 signoff
-SIGNOFF_FLAGS=--record`. The partition's ECO stage of `92c7762` ran in a trial folder on a routed
-partition database whose checksum equals R7's, in 45 min, and its result was copied into R7's
-build, where make read it as unchanged.
+**Status: the partition is signed off; the top and flat timing are not.** Release 1.1 is commit
+`f3f17fe`, recorded by closure run R8 (`runs/r8_closure.rst`): one `make -j4 signoff
+ROUTES=side-by-side SIGNOFF_FLAGS=--record` on a clean clone with `build/` empty, in 3 h 53 min
+from synthesis to both sign-off runs and the own checks, then `signoff run --release` on each
+level. Release 1.0 is commit `51928be` (run R2). The figures below come from R8 unless a row
+names another. R8 repeats every figure of closure run R7, which reached them in two makes.
 
-- **The partition is signed off on R7's databases**: `SIGNOFF PASS sce_part: 29 passed`, from
-  `signoff run signoff/sce_part.toml` with its own `--out` and the pending list and
-  configuration of this commit. Setup is +2.5 ps at SS, hold +0.1 ps at FF, and no pin is over
-  the slew limit, after the ECO stage put 5 BUFx12f on the clock-gate test enables and the
-  gate-enable path (R6: -2.7 ps and 3 slew pins). The `rtl` check passes with the two
-  `forward_mask` bits that synthesis merges listed under `[[retimed]]`, as the check's note
-  asks; its `tool:` row is removed. The make's own partition run, on the pending list of
-  `92c7762`, read `SIGNOFF OPEN` on that row alone.
-- **The top is within 12.1 ps of setup and 2.9 ps of hold.** Each return branch's head now
-  stands at its sinks' centre, fed from the H centre by buffers at most 60 um apart, and the
-  band is balanced at or below the spine. The index port's registers, 117 ps late in R6, now
-  lead the spine, so top setup went from -100.4 to -12.1 ps (one endpoint) and the port-register
-  skew from 66.8 to 55.1 ps against 55.6 ps. FF hold misses by 2.9 ps on 4 endpoints, from the
-  band's registers into the spine's. Global route closed in one round of repair (8 min against
-  54). The make's top run read `SIGNOFF FAIL` with 24 passed, failed only on its stale clocks
-  and electrical rows (removed) and open on slack, levels and goals. `levels` passes against the
-  partition's passing run (`--only levels`), so with this commit's pending list the top is open
-  on slack and on the die-aspect goal alone; the full top run was not repeated with that list.
-- Flat timing reads setup -12.1 ps and FF hold -3.9 ps (15 endpoints), meets the partition
-  budgets at all four placements, and misses the clock insertion (699.7 ps against 595) and skew
-  (113.0 ps against 100) targets.
-- IR drop is met at both levels: 0.393% in the partition and 1.72% at the top.
+- **The partition is signed off in a clean make**: `SIGNOFF PASS sce_part: 28 passed` in R8's
+  own sign-off run. Setup +2.5 ps at SS, hold +0.1 ps at FF, no pin over a slew limit, IR drop
+  0.393%. `signoff run --release` on R8's partition: `SIGNOFF PASS sce_part: 29 passed`.
+- **The top is not signed off in R8**: `SIGNOFF OPEN sce_top: 27 passed; open: slack, goals`.
+  Setup misses by 12.1 ps at SS on one endpoint (`u_lookup.u_index.beat_id[0]` into
+  `u_lookup.u_fetch.fill_bucket[19]` through eight BUFx2 and BUFx3 from synthesis) and FF hold
+  by 2.9 ps on 4 endpoints. `goals` is open on the die-aspect goal, whose locked formula names
+  figures that the command does not write (`signoff/pending`).
+  `signoff run --release` on R8's top, where nothing may be open: `SIGNOFF FAIL sce_top: 28
+  passed; failed: slack, goals`.
+- **The top's ECO stage closes its slack on R8's routed database, outside a clean make.** Since
+  commit `d8c591b` the chain runs route, eco, final at the top too: it sizes the small synthesis
+  buffers of failing setup paths and pads the FF hold misses. Run on a copy of R8's build with
+  `make eco-top final-top`, it put in 20 cells in 29 min, and the top's sign-off on the result
+  (own `--out`) passes its `slack` check at every corner (setup +3.3 ps at SS, hold met at FF).
+  That run read `SIGNOFF FAIL sce_top: 27 passed; failed: slack, record; open: goals`: `slack`
+  failed only on its pending row, which it named as stale, and `record` because that folder's
+  clone held the record of R2 (setup -51.0 ps), not R8's. No clean make at that commit has been
+  run, so the row for the top's slack was taken off the pending list on the strength of that run
+  alone.
+- **Flat timing fails.** With the top's ECO: setup +2.5 ps at SS, hold -4.7 ps at FF on 14
+  endpoints from the top's input ports, whose minimum input delay flat timing takes from a
+  partition register at the clock's mean arrival (R8 without the ECO: -12.1 and -3.9 ps). The
+  clock insertion (699.7 ps against 595) and skew (113.0 ps against 100) targets are missed, as
+  in R6 and R7; their causes and attempts are in `signoff/pending`. The partition budgets hold at
+  all four placements.
+- IR drop is met at both levels and summed: 0.393% + 1.722% = 2.115% against 3%.
 - Every mutant survivor of the functional mode that has an equivalence argument is proved:
   partition 95 and 99 and top 13, 95 and 105 (`make formal-mutants`), top 13 under the
   specification's minimum reset length and partition 95 under the interface rule that `lkr_`
@@ -54,40 +57,41 @@ that RTL.
 ## Targets
 
 Figures are at the slow corner (SS, LVT first) with 5% derate and 33 ps uncertainty unless a
-corner is named; `runs/runs.rst` holds the runs. R7 is the closure run on a clean clone of
-commit `7050807`, signed off at commit `92c7762` (`runs/r7_closure.rst`). "R7 sign-off" is the
-make's run with the pending list of `92c7762` unless the partition's passing run of this commit is
-named. R2 is release 1.0 at commit `51928be`.
+corner is named; `runs/runs.rst` holds the runs. R8 is release 1.1, one clean `make signoff` of
+commit `f3f17fe` (`runs/r8_closure.rst`); "R8 sign-off" is that make's sign-off run of a level.
+"R8 + top ECO" is the top's ECO stage of commit `d8c591b` run on a copy of R8's build, with the
+top's sign-off (own `--out`) and `make flat-timing` on its result. R7 gave the same figures as R8
+wherever both were measured.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| global route overflow | 0 | 0 in the partition; 165 on M6 at the top's first global route (R6: 15), which the detailed route cleared | R7 |
-| detailed route violations | 0 | 0 at both levels, 13 iterations (partition) and 9 (top), and 0 after the partition's ECO | R7 |
-| setup and hold, partition alone, extracted | >= 0 | setup +2.5 ps at SS (R6: -2.7 ps); hold +10.4, +5.1 and +0.1 ps at SS, TT and FF | R7, partition sign-off of this commit (PASS) |
-| setup and hold, top against the partition's views, extracted | >= 0 | setup -12.1 ps at SS (1 endpoint; R6: -100.4 ps over 669); hold met at SS and TT, -2.9 ps at FF (4 endpoints; R6: -11.4 ps over 28) | R7 sign-off |
-| setup WNS, both levels flat, extracted | >= 0 | -12.1 ps at SS (1 endpoint; R6: -100.4 ps) | R7, `make flat-timing` |
-| hold WNS, both levels flat, extracted | >= 0 | +9.5 ps at SS, -3.9 ps at FF (15 endpoints; R6: -5.5 ps over 2) | R7, `make flat-timing` |
-| clock insertion delay | <= 595 ps | 699.7 ps (R6: 672.3 ps) | R7, `make flat-timing` |
-| clock skew across both levels, one derate | <= 100 ps | 113.0 ps (185.9 ps with early and late); R6: 132.3 ps | R7, `make flat-timing` |
-| skew inside a partition | <= 40 ps | 70.3 ps (R6: 70.3 ps) | R7, `make flat-timing` |
-| partition clock pins: spread, trunk | <= 15 ps, <= 290 ps | 15.6 ps, 336.7 to 352.3 ps | R7, `make flat-timing` |
-| partition pin to its sinks | <= 290 ps | 337.1 to 337.7 ps | R7, `make flat-timing` |
-| top sinks against the partitions' mean | 0 to 30 ps under | -48.3 to +64.7 ps (R6: -79.4 to +44.3 ps) | R7, `make flat-timing` |
-| SRAM clock pins after their registers' mean | 0 to +30 ps | +6.8 to +46.4 ps | R7, `make flat-timing` |
-| partition budget (461 ps inside) at all four placements | met | met, at least 50.4 ps left (R6: 97.7 ps) | R7, `make flat-timing` |
-| port-register skew at the top | <= 55.6 ps (5%) | 55.1 ps at SS (R6: 66.8 ps) | R7 sign-off (clocks) |
+| global route overflow | 0 | 0 in the partition; 165 on M6 at the top's first global route (R6: 15), which the detailed route cleared | R8 |
+| detailed route violations | 0 | 0 at both levels, and 0 after each level's ECO stage | R8; R8 + top ECO |
+| setup and hold, partition alone, extracted | >= 0 | setup +2.5 ps at SS (R6: -2.7 ps); hold +10.4, +5.1 and +0.1 ps at SS, TT and FF | R8 sign-off (PASS) |
+| setup and hold, top against the partition's views, extracted | >= 0 | R8: setup -12.1 ps at SS (1 endpoint; R6: -100.4 ps over 669), hold met at SS and TT, -2.9 ps at FF (4 endpoints). With the top's ECO: setup +3.3 ps at SS, hold +18.0, +11.9 and +3.5 ps at SS, TT and FF, port-register skew 55.1 ps | R8 sign-off; R8 + top ECO |
+| setup WNS, both levels flat, extracted | >= 0 | +2.5 ps at SS with the top's ECO; -12.1 ps (1 endpoint) in R8 | R8 + top ECO, R8, `make flat-timing` |
+| hold WNS, both levels flat, extracted | >= 0 | +10.6 ps at SS, -4.7 ps at FF (14 endpoints, all from the top's input ports) with the top's ECO; R8: +9.5 ps and -3.9 ps (15) | R8 + top ECO, R8, `make flat-timing` |
+| clock insertion delay | <= 595 ps | 699.7 ps (R6: 672.3 ps) | R8, `make flat-timing` |
+| clock skew across both levels, one derate | <= 100 ps | 113.0 ps (185.9 ps with early and late); R6: 132.3 ps | R8, `make flat-timing` |
+| skew inside a partition | <= 40 ps | 70.3 ps (R6: 70.3 ps) | R8, `make flat-timing` |
+| partition clock pins: spread, trunk | <= 15 ps, <= 290 ps | 15.6 ps, 336.7 to 352.3 ps | R8, `make flat-timing` |
+| partition pin to its sinks | <= 290 ps | 337.1 to 337.7 ps | R8, `make flat-timing` |
+| top sinks against the partitions' mean | 0 to 30 ps under | -48.3 to +64.7 ps (R6: -79.4 to +44.3 ps) | R8, `make flat-timing` |
+| SRAM clock pins after their registers' mean | 0 to +30 ps | +6.8 to +46.4 ps | R8, `make flat-timing` |
+| partition budget (461 ps inside) at all four placements | met | met, at least 50.4 ps left (R6: 97.7 ps) | R8, `make flat-timing` |
+| port-register skew at the top | <= 55.6 ps (5%) | 55.1 ps at SS (R6: 66.8 ps) | R8 sign-off (clocks) |
 | utilization at RTL freeze | 53%, 52% | 53.1% (P4), 52.2% (T3) | `make targets-part`, `make targets-top` |
-| SLVT share per level | <= 28% | 0% of 84,486 (partition) and of 64,315 cells (top), LVT only | R7, `make targets-part`, `make targets-top` |
-| utilization on the final database (figure) | -- | 55.4% (partition), 56.1% (top) | R7 |
-| scan shift through every chain | all pass | 4 of 4 (partition), 21 of 21 (top with four partitions) | R7, `make scan-shift-part`, `make scan-shift-top` |
+| SLVT share per level | <= 28% | 0% of 84,486 (partition) and of 64,315 cells (top), LVT only | R8, `make targets-part`, `make targets-top` |
+| utilization on the final database (figure) | -- | 55.4% (partition), 56.1% (top) | R8 |
+| scan shift through every chain | all pass | 4 of 4 (partition), 21 of 21 (top with four partitions) | R8, `make scan-shift-part`, `make scan-shift-top` |
 | throughput, scaled to 8 lanes | >= 900 anchors per 1,000 cycles | 958 (479 at 4 lanes); 972 at 1.36 anchors per index access (run `sparse`) | top bench `workload`, `sparse` |
-| static IR drop per rail, summed over both levels | <= 3% | 2.115% (0.393% + 1.722%); R6: 2.180% | R7 sign-off, `make ir-sum` |
-| static IR drop, partition alone | <= 0.75% | 0.393% | R7 sign-off |
-| static IR drop, top alone | <= 2.25% | 1.722% | R7 sign-off |
-| slew and capacitance | none over | none over at either level (R6: 3 slew pins in the partition, 2 at the top) | R7 sign-off |
-| die outline | 222.048 x 167.400 and 531.360 x 355.320 um at RTL freeze, area within 1% | as at RTL freeze; areas 37,171 and 188,803 um2; top aspect 1.495 | R7, sign-off goals (partition), `make targets-top` |
-| logic cells | 77,000 and 47,000 in the size check | 77,902 and 47,061 at synthesis | R7 sign-off (size) |
-| front sign-off (lock, design, bench, coverage, mutants) | PASS | PASS at both levels | R7 sign-off |
+| static IR drop per rail, summed over both levels | <= 3% | 2.115% (0.393% + 1.722%); R6: 2.180% | R8 sign-off, `make ir-sum` |
+| static IR drop, partition alone | <= 0.75% | 0.393% | R8 sign-off |
+| static IR drop, top alone | <= 2.25% | 1.722% | R8 sign-off |
+| slew and capacitance | none over | none over at either level (R6: 3 slew pins in the partition, 2 at the top) | R8 sign-off; R8 + top ECO |
+| die outline | 222.048 x 167.400 and 531.360 x 355.320 um at RTL freeze, area within 1% | as at RTL freeze; areas 37,171 and 188,803 um2; top aspect 1.495 | R8, sign-off goals (partition), `make targets-top` |
+| logic cells | 77,000 and 47,000 in the size check | 77,902 and 47,061 at synthesis | R8 sign-off (size) |
+| front sign-off (lock, design, bench, coverage, mutants) | PASS | PASS at both levels | R8 sign-off |
 | CI (`bash .ci/run`) from a fresh clone | passes | passed in about 15 min with an empty HOME | commit `3337f22` |
 
 ## Layout of the repository
@@ -127,7 +131,7 @@ held to be a fault of the command at present.
 | `make -j4 signoff ROUTES=side-by-side` | both levels from a clean checkout to GDS, `signoff run` on each (the partition's beside the top's build), then the own checks, each whatever an earlier one gave; the release run adds `SIGNOFF_FLAGS=--record` and is followed by `signoff run signoff/NAME.toml --release --out build/signoff/release_NAME` on each level. `ROUTES=side-by-side` runs the two detailed routes together, which needs about 51 GB with swap |
 | `make handoff` | the hand-off views of both levels into `build/handoff/` (`doc/integration.rst`, Hand-off views); on R2's databases all 18 in 153 s |
 | `make pin-tables`, `make check-pin-tables` | the pin tables in `doc/` from the final databases, and their check |
-| `make eco-part`, `make eco-top` | the ECO stage on the routed database: the partition's is in the chain to `final`, the top's is not (see Open) |
+| `make eco-part`, `make eco-top` | the ECO stage on the routed database, in the chain to `final` at both levels |
 | `make formal-mutants` | the equivalence proofs of the mutant survivors (`tb/formal/`) |
 | `make picture-top`, `make picture-part` | the layout pictures in `doc/` |
 | `make flat-timing` | flat timing of both levels with extracted parasitics, insertion, skew and partition budgets |
@@ -144,11 +148,14 @@ cache folder; everything in it is rebuilt from committed files.
 
 The open items, each with its figure, are in `signoff/pending`. The main ones:
 
-- Top setup misses by 12.1 ps on one endpoint, from the band's `u_lookup.u_index.beat_id[0]` to
-  `u_lookup.u_fetch.fill_bucket[19]` through eight BUFx2 and BUFx3 from synthesis that drive long
-  wires at up to 145 ps of slew. FF hold misses by 2.9 ps on 4 endpoints from the band's
-  registers into the spine's, now that the band leads. The top's ECO stage, which would size that
-  chain and pad those endpoints, is not in the chain to `final`.
+- The top's ECO stage is in the chain since commit `d8c591b`, but its results come from one run
+  on a copy of R8's build, not from a clean make: R8 itself reads top setup -12.1 ps and FF hold
+  -2.9 ps. A clean `make signoff` at a commit with the stage (about 4 h 30 min with both ECO
+  stages) is the next run.
+- Flat timing misses FF hold by 4.7 ps on 14 paths from the top's input ports. Their minimum
+  input delay is 0 from a partition register at the clock's mean arrival, which flat timing takes
+  among the partitions' sinks with their early arrival at FF, while the top's ECO times the top
+  alone, where these paths read over its 5 ps target.
 - Clock insertion (699.7 ps against 595) and skew (113.0 ps against 100, 70.3 ps inside a
   partition against 40) are not met. The band's feed and head still read later extracted than
   estimated, and the spine's sinks now sit above the partitions' mean.
