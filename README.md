@@ -92,7 +92,7 @@ wherever both were measured.
 | die outline | 222.048 x 167.400 and 531.360 x 355.320 um at RTL freeze, area within 1% | as at RTL freeze; areas 37,171 and 188,803 um2; top aspect 1.495 | R8, sign-off goals (partition), `make targets-top` |
 | logic cells | 77,000 and 47,000 in the size check | 77,902 and 47,061 at synthesis | R8 sign-off (size) |
 | front sign-off (lock, design, bench, coverage, mutants) | PASS | PASS at both levels | R8 sign-off |
-| CI (`bash .ci/run`) from a fresh clone | passes | passed in about 15 min with an empty HOME | commit `3337f22` |
+| CI (`bash .ci/run`) from a fresh clone | passes | passed in 849 s (about 14 min) with an empty HOME | commit `d1d00fa` |
 
 ## Layout of the repository
 
