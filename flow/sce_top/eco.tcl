@@ -13,3 +13,12 @@ set eco_hold_master BUFx2_ASAP7_75t_L
 set eco_hold_target 5.0
 set eco_hold_step 6.0
 set eco_hold_setup_margin 40.0
+# Paths from the top's input ports are held to 17 ps. Their minimum input
+# delay counts from the register at the clock's mean arrival
+# (at_mean_arrival), which the top alone picks among its own sinks and flat
+# timing among every sink of both levels, with the partitions' early arrival
+# at FF. In closure run R8 with the top's ECO, flat timing read these paths
+# at -4.7 ps where the top alone read them at 5 ps or more (at least 9.7 ps
+# apart), and the register that flat timing picked moved 0.9 ps between two
+# runs: 5 ps and 12 ps of that offset.
+set eco_hold_port_target 17.0

@@ -162,6 +162,16 @@ if {$step eq "plan"} {
         -slack_max [expr {$eco_hold_target + 20.0}] -group_path_count 2000 -endpoint_path_count 1] {
       lappend endpoints [get_property $path endpoint]
     }
+    # A level that sets eco_hold_port_target holds paths from its input ports
+    # to that higher target (see plan_hold), so their endpoints are listed
+    # within 20 ps of it too.
+    if {[info exists eco_hold_port_target]} {
+      foreach path [find_timing_paths -path_delay min -corner fast -from [all_inputs -no_clocks] \
+          -slack_max [expr {$eco_hold_port_target + 20.0}] -group_path_count 10000 -endpoint_path_count 1] {
+        lappend endpoints [get_property $path endpoint]
+      }
+      set endpoints [lsort -unique $endpoints]
+    }
     foreach pin $endpoints {
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL" || $iterm eq ""} continue
@@ -219,12 +229,31 @@ if {$step eq "plan_hold"} {
       if {$line ne ""} { dict set setups [lindex $line 0] [lindex $line 1] }
     }
     close $file
+    # Each miss is kept as its endpoint, its slack and the target it misses:
+    # eco_hold_target for every path, and eco_hold_port_target, where a level
+    # sets it, for paths from its input ports. A search frees the paths of
+    # the one before it, so each search's figures are read before the next.
+    set misses [dict create]
+    set searches [list [list {} $eco_hold_target 2000]]
+    if {[info exists eco_hold_port_target]} {
+      lappend searches [list [list -from [all_inputs -no_clocks]] $eco_hold_port_target 10000]
+    }
+    foreach search $searches {
+      lassign $search from target count
+      foreach path [find_timing_paths -path_delay min {*}$from -slack_max $target \
+          -group_path_count $count -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        set name [get_full_name $pin]
+        set slack [get_property $path slack]
+        set need [expr {$target - $slack}]
+        if {![dict exists $misses $name] || [lindex [dict get $misses $name] 3] < $need} {
+          dict set misses $name [list $pin $slack $target $need]
+        }
+      }
+    }
     set padded 0
-    foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_target \
-        -group_path_count 2000 -endpoint_path_count 1] {
-      set pin [get_property $path endpoint]
-      set name [get_full_name $pin]
-      set slack [get_property $path slack]
+    dict for {name miss} $misses {
+      lassign $miss pin slack target need
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL" || $iterm eq ""} {
         puts [format "eco: hold %.1f ps at port %s not padded" $slack $name]
@@ -238,9 +267,10 @@ if {$step eq "plan_hold"} {
         puts [format "eco: hold %.1f ps at %s not padded, setup slack at SS %.1f ps" $slack $name $setup]
         continue
       }
-      set count [expr {min(3, int(ceil(($eco_hold_target - $slack) / $eco_hold_step)))}]
+      set count [expr {min(3, int(ceil($need / $eco_hold_step)))}]
       lassign [$iterm getAvgXY] found x y
-      puts [format "eco: hold %.1f ps at %s (setup %.1f ps): %d x %s" $slack $name $setup $count $eco_hold_master]
+      puts [format "eco: hold %.1f ps at %s against %.1f ps (setup %.1f ps): %d x %s" \
+        $slack $name $target $setup $count $eco_hold_master]
       puts $out [list $name $count [dbu $x] [dbu $y]]
       incr padded
     }
