@@ -92,10 +92,10 @@ cts-part: place-part
 
 abstract-cts-part: hold-part abstract-part
 	$(call stage,$(BUILD)/sce_part/sce_part_cts_slow.lib,$(BUILD)/sce_part/hold.odb $(COMMON_TCL) $(PART_SDC) \
-	  flow/scripts/abstract.tcl flow/sce_part/settings.tcl flow/sce_part/clock.tcl,\
+	  flow/scripts/abstract.tcl flow/sce_part/settings.tcl flow/sce_part/clock.tcl scripts/same_abstract.sh,\
 	  for corner in slow typical fast; do \
 	    SCE_LEVEL=sce_part SCE_CORNER=$$corner SCE_VIEW_STAGE=cts $(OPENROAD) flow/scripts/abstract.tcl || exit 1; done && \
-	  cmp $(BUILD)/sce_part/sce_part.lef $(BUILD)/sce_part/sce_part_cts.lef)
+	  scripts/same_abstract.sh $(BUILD)/sce_part/sce_part.lef $(BUILD)/sce_part/sce_part_cts.lef)
 
 # Hold at FF, with the fast corner alone loaded (flow/scripts/hold.tcl).
 hold-part: cts-part
@@ -142,10 +142,10 @@ gds-part: final-part
 # The routed views must keep the abstract that the top was placed against.
 views-part: final-part abstract-part
 	$(call stage,$(BUILD)/sce_part/sce_part_slow.lib,$(BUILD)/sce_part/final.odb $(COMMON_TCL) $(PART_SDC) \
-	  flow/scripts/abstract.tcl flow/sce_part/settings.tcl,\
+	  flow/scripts/abstract.tcl flow/sce_part/settings.tcl scripts/same_abstract.sh,\
 	  for corner in slow typical fast; do \
 	    SCE_LEVEL=sce_part SCE_CORNER=$$corner SCE_VIEW_STAGE=final $(OPENROAD) flow/scripts/abstract.tcl || exit 1; done && \
-	  cmp $(BUILD)/sce_part/sce_part.lef $(BUILD)/sce_part/sce_part_final.lef)
+	  scripts/same_abstract.sh $(BUILD)/sce_part/sce_part.lef $(BUILD)/sce_part/sce_part_final.lef)
 
 report-part: place-part
 	$(call stage,$(BUILD)/sce_part/place_timing.rpt,$(BUILD)/sce_part/place.odb $(COMMON_TCL) $(PART_SDC) \

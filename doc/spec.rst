@@ -414,6 +414,12 @@ The top's boundary registers for a partition are clocked with the rest of the to
 30 ps below the partitions' mean, and the partition's input hold is judged in flat timing at FF on
 every port.
 
+Every buffer of both clock trees, the trunk's and the branches' BUFx24 included, every leaf buffer
+and every clock-gate copy is SLVT; every other cell is LVT. The SLVT cells count into each level's
+SLVT share (at most 28% of cells). At the tree stage at SS, SLVT took the partition's latest sink
+44 ps earlier and the top's partition clock pins 34 ps earlier than LVT did (clock trial S1,
+``runs/r9_closure.rst``); the trunk's 0.47 ps/um above is the LVT figure and so an upper bound.
+
 ``pclk`` enters on the west edge and clocks only the register block. Clock gates are integrated
 clock-gating cells behind the ``sce_clock_gate`` wrapper, with the test enable driven by
 ``test_mode``.

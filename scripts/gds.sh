@@ -23,11 +23,25 @@ $PYTHON_EXE "$FLOW_HOME/util/generate_klayout_tech.py" \
 sed -i 's|<lefdef>|<lefdef><read-lef-with-def>false</read-lef-with-def>|' "$tech/klayout.lyt"
 grep -q '<read-lef-with-def>false' "$tech/klayout.lyt" || { echo "gds.sh: LEF reading not set" >&2; exit 1; }
 
+# CELL LAYOUTS
+# One GDS for each threshold flavour whose cell LEF the level read (LVT, and
+# SLVT for the clock tree).
+cells=()
+for lef in "${lefs[@]}"; do
+  if [[ $(basename "$lef") =~ ^asap7sc7p5t_28_([A-Z]+)_1x_220121a\.lef$ ]]; then
+    cells+=("$platform/gds/asap7sc7p5t_28_${BASH_REMATCH[1]}_220121a.gds")
+  fi
+done
+[[ ${#cells[@]} -gt 0 ]] || { echo "gds.sh: no cell LEF listed" >&2; exit 1; }
+for file in "${cells[@]}"; do
+  [[ -f $file ]] || { echo "gds.sh: $file is missing" >&2; exit 1; }
+done
+
 # MERGE
 # The SRAM models have no layout of their own.
 GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name="$level" \
   -rd in_def="$build/final.def" \
-  -rd in_files="$platform/gds/asap7sc7p5t_28_L_220121a.gds $*" \
+  -rd in_files="${cells[*]} $*" \
   -rd seal_file="" -rd out_file="$build/final.gds" \
   -rd tech_file="$tech/klayout.lyt" -rd layer_map="" \
   -r "$FLOW_HOME/util/def2stream.py"

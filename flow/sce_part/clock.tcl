@@ -1,9 +1,15 @@
 # CLOCK TREE
+# Every buffer and gate copy of the tree is SLVT. In clock trial S1 on the
+# placed database of commit 637d3c9 (runs/r9_closure.rst), at the tree stage
+# (SS, the clock layer's estimate), the latest sink came 44 ps earlier than
+# with LVT (305.7 against 349.8 ps), the registers' mean 38 ps earlier (280.0
+# against 318.5 ps) and their spread was 47.7 against 57.4 ps, with 1,948
+# SLVT cells of 82,142.
 set clock_layer M5
 set clock_layers M4-M5
-set cts_root_buffer BUFx16f_ASAP7_75t_L
-set cts_buffers {BUFx12f_ASAP7_75t_L}
-set cts_sink_buffer BUFx12f_ASAP7_75t_L
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_buffers {BUFx12f_ASAP7_75t_SL}
+set cts_sink_buffer BUFx12f_ASAP7_75t_SL
 # The tree's sinks are the leaves below, about 1,700 of them.
 set cts_cluster_size 12
 set cts_cluster_diameter 40
@@ -14,9 +20,9 @@ set cts_cluster_diameter 40
 # BUFx6f with 16 loads take about the same time at SS.
 set leaf_size 16
 set leaf_diameter 30
-set leaf_buffer BUFx6f_ASAP7_75t_L
-set gate_master ICGx4_ASAP7_75t_L
-set sram_buffer_master BUFx12f_ASAP7_75t_L
+set leaf_buffer BUFx6f_ASAP7_75t_SL
+set gate_master ICGx4_ASAP7_75t_SL
+set sram_buffer_master BUFx12f_ASAP7_75t_SL
 set sram_depth 1
 
 # Flat timing reads hold inside a block a few ps worse than the block alone,

@@ -1,4 +1,6 @@
-set vt_flavours {L}
+# LVT for every cell but the clock tree's, which is SLVT (clock.tcl and
+# set_cell_rules in flow/scripts/common.tcl).
+set vt_flavours {L SL}
 set macro_masters {fakeram_256x128 fakeram7_256x32}
 
 # FLOORPLAN

@@ -1,14 +1,20 @@
 # CLOCK TREE
+# Every buffer and gate copy of the tree and the trunk is SLVT. In clock
+# trial S1 on the placed database of commit 637d3c9 (runs/r9_closure.rst),
+# at the tree stage (SS, the clock layer's estimate, against the SLVT
+# partition's views), the partitions' clock pins came at 245 to 256 ps
+# against 279 to 291 ps with LVT, the latest top sink at 525.8 against
+# 611.4 ps, and setup at SS read +22.6 against -77.6 ps.
 set clock_layer M6
 set clock_layers M5-M7
-set cts_root_buffer BUFx16f_ASAP7_75t_L
-set cts_buffers {BUFx12f_ASAP7_75t_L}
-set cts_sink_buffer BUFx12f_ASAP7_75t_L
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_buffers {BUFx12f_ASAP7_75t_SL}
+set cts_sink_buffer BUFx12f_ASAP7_75t_SL
 set cts_cluster_size 12
 set cts_cluster_diameter 40
 
 # TRUNK
-set trunk_buffer BUFx24_ASAP7_75t_L
+set trunk_buffer BUFx24_ASAP7_75t_SL
 set trunk_pitch 160.0
 set trunk_spacing {M6 0.064 M7 0.064}
 # The top's registers land this far under the partitions' mean.
@@ -19,9 +25,9 @@ set feed_pitch 60.0
 # LEAVES
 set leaf_size 16
 set leaf_diameter 30
-set leaf_buffer BUFx6f_ASAP7_75t_L
-set gate_master ICGx4_ASAP7_75t_L
-set sram_buffer_master BUFx24_ASAP7_75t_L
+set leaf_buffer BUFx6f_ASAP7_75t_SL
+set gate_master ICGx4_ASAP7_75t_SL
+set sram_buffer_master BUFx24_ASAP7_75t_SL
 set sram_depth 1
 
 # In release run R2, setup at SS went from +11.2 ps after repair at global

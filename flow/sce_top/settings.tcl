@@ -1,4 +1,6 @@
-set vt_flavours {L}
+# LVT for every cell but the clock tree's, which is SLVT (clock.tcl and
+# set_cell_rules in flow/scripts/common.tcl).
+set vt_flavours {L SL}
 set macro_masters {fakeram7_256x256 fakeram7_2048x39}
 set hard_blocks {sce_part}
 

@@ -79,6 +79,19 @@ proc read_libraries {corners} {
 
 proc set_cell_rules {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R}
+  # SLVT serves the clock tree's buffers alone (a level's clock.tcl); the
+  # clock gates' copies are made by the flow's own script. Repair may use
+  # those buffer masters on data nets too, and make targets-part and
+  # targets-top count every SLVT cell into the share.
+  if {"SL" in $::vt_flavours} {
+    set_dont_use *_ASAP7_75t_SL
+    set masters {}
+    foreach name {cts_root_buffer cts_buffers cts_sink_buffer leaf_buffer sram_buffer_master trunk_buffer} {
+      if {[info exists ::$name]} { lappend masters {*}[set ::$name] }
+    }
+    set masters [lsearch -all -inline $masters *_SL]
+    if {[llength $masters]} { unset_dont_use $masters }
+  }
 }
 
 proc read_constraints {} {
