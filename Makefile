@@ -116,7 +116,7 @@ grt-hold-part: grt-part
 
 route-part: grt-hold-part
 	$(call stage,$(BUILD)/sce_part/route.odb,$(BUILD)/sce_part/grt_hold.odb $(COMMON_TCL) $(PART_SDC) \
-	  flow/scripts/route.tcl flow/sce_part/settings.tcl flow/sce_part/clock.tcl flow/sce_part/route.tcl,\
+	  flow/scripts/route.tcl flow/scripts/fillers.tcl flow/sce_part/settings.tcl flow/sce_part/clock.tcl flow/sce_part/route.tcl,\
 	  SCE_LEVEL=sce_part $(ROUTE_OPENROAD) flow/scripts/route.tcl)
 
 # The partition's ECO buffers the long nets of the clock gates' enables on
@@ -125,14 +125,14 @@ route-part: grt-hold-part
 # did not touch (DRT-1231), with that pin's nets routed again.
 eco-part: route-part
 	$(call stage,$(BUILD)/sce_part/eco.odb,$(BUILD)/sce_part/route.odb $(COMMON_TCL) $(PART_SDC) \
-	  flow/scripts/eco_buffer.tcl flow/sce_part/settings.tcl flow/sce_part/clock.tcl flow/sce_part/route.tcl,\
+	  flow/scripts/eco_buffer.tcl flow/scripts/fillers.tcl flow/sce_part/settings.tcl flow/sce_part/clock.tcl flow/sce_part/route.tcl,\
 	  SCE_ECO_STEP=plan SCE_LEVEL=sce_part $(OPENROAD) flow/scripts/eco_buffer.tcl && \
 	  { SCE_ECO_STEP=apply SCE_LEVEL=sce_part $(OPENROAD) flow/scripts/eco_buffer.tcl || \
 	    SCE_ECO_STEP=apply SCE_LEVEL=sce_part $(OPENROAD) flow/scripts/eco_buffer.tcl; })
 
 final-part: eco-part
 	$(call stage,$(BUILD)/sce_part/final.odb,$(BUILD)/sce_part/eco.odb $(COMMON_TCL) $(PART_SDC) \
-	  flow/scripts/final.tcl flow/sce_part/settings.tcl,\
+	  flow/scripts/final.tcl flow/scripts/fillers.tcl flow/sce_part/settings.tcl,\
 	  SCE_ROUTED_STAGE=eco SCE_LEVEL=sce_part $(OPENROAD) flow/scripts/final.tcl)
 
 gds-part: final-part
@@ -208,7 +208,7 @@ grt-hold-top: grt-top
 
 route-top: grt-hold-top
 	$(call stage,$(BUILD)/sce_top/route.odb,$(BUILD)/sce_top/grt_hold.odb $(PART_CTS_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
-	  flow/scripts/route.tcl flow/sce_top/settings.tcl flow/sce_top/clock.tcl flow/sce_top/route.tcl,\
+	  flow/scripts/route.tcl flow/scripts/fillers.tcl flow/sce_top/settings.tcl flow/sce_top/clock.tcl flow/sce_top/route.tcl,\
 	  SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(ROUTE_OPENROAD) flow/scripts/route.tcl)
 
 # The two detailed routes run one after the other unless ROUTES=side-by-side:
@@ -227,7 +227,7 @@ endif
 # its FF hold misses, timed on FF alone in a step of its own (plan_hold).
 eco-top: route-top
 	$(call stage,$(BUILD)/sce_top/eco.odb,$(BUILD)/sce_top/route.odb $(PART_CTS_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
-	  flow/scripts/eco_buffer.tcl flow/sce_top/settings.tcl flow/sce_top/clock.tcl flow/sce_top/route.tcl flow/sce_top/eco.tcl,\
+	  flow/scripts/eco_buffer.tcl flow/scripts/fillers.tcl flow/sce_top/settings.tcl flow/sce_top/clock.tcl flow/sce_top/route.tcl flow/sce_top/eco.tcl,\
 	  SCE_ECO_STEP=plan SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/eco_buffer.tcl && \
 	  SCE_ECO_STEP=plan_hold SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/eco_buffer.tcl && \
 	  { SCE_ECO_STEP=apply SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/eco_buffer.tcl || \
@@ -235,7 +235,7 @@ eco-top: route-top
 
 final-top: eco-top
 	$(call stage,$(BUILD)/sce_top/final.odb,$(BUILD)/sce_top/eco.odb $(PART_CTS_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
-	  flow/scripts/final.tcl flow/sce_top/settings.tcl,\
+	  flow/scripts/final.tcl flow/scripts/fillers.tcl flow/sce_top/settings.tcl,\
 	  SCE_ROUTED_STAGE=eco SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/final.tcl)
 
 gds-top: final-top gds-part

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] fillers.tcl]
 set ::clock_tree_built 1
 # The partition's final reads its ECO stage (SCE_ROUTED_STAGE=eco).
 load_stage [expr {[info exists ::env(SCE_ROUTED_STAGE)] ? $::env(SCE_ROUTED_STAGE) : "route"}]
@@ -20,7 +21,7 @@ foreach port [$block getBTerms] {
 # HAND-OFF
 # The database and the DEF are written before extraction, which drops the
 # router's patches.
-set physical_only {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set physical_only [concat TAPCELL_ASAP7_75t_L $filler_masters]
 write_verilog -remove_cells $physical_only [file join $build final.v]
 write_def [file join $build final.def]
 set out [open [file join $build final_lefs.txt] w]

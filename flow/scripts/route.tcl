@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] fillers.tcl]
 source [file join $root flow $level clock.tcl]
 source [file join $root flow $level route.tcl]
 set ::clock_tree_built 1
@@ -19,7 +20,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 check_antennas -report_file [file join $build route_antennas.rpt]
 
 # FILL
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement $filler_masters
 global_connect
 check_placement -verbose
 

@@ -33,7 +33,7 @@ fi
 python3 "$here/scan_shift.py" prepare --level "$level" --netlist "$netlist" --chains "$chains" \
   "${part_options[@]}" --platform "$platform" --output "$output" \
   --macro fakeram_256x128 --macro fakeram7_256x32 --macro fakeram7_256x256 --macro fakeram7_2048x39 \
-  --external ICGx2_ASAP7_75t_L --external ICGx4_ASAP7_75t_L \
+  --external ICGx2_ASAP7_75t_L --external ICGx4_ASAP7_75t_L --external ICGx4_ASAP7_75t_SL \
   || fail "trace or bench generation failed"
 
 # BUILD
