@@ -121,14 +121,16 @@ route-part: grt-hold-part
 
 # The partition's ECO buffers the long nets of the clock gates' enables on
 # the routed database (flow/scripts/eco_buffer.tcl), and final reads it. The
-# apply step runs a second time when the router stops on a pin that the ECO
-# did not touch (DRT-1231), with that pin's nets routed again.
+# apply step runs again, up to six times in all, while the router stops on a
+# pin that the ECO did not touch (DRT-1231), each time with the nets of every
+# such pin so far routed again: the top's stage of closure run R9 stopped so
+# on two pins in turn, beside its hold pads.
 eco-part: route-part
 	$(call stage,$(BUILD)/sce_part/eco.odb,$(BUILD)/sce_part/route.odb $(COMMON_TCL) $(PART_SDC) \
 	  flow/scripts/eco_buffer.tcl flow/scripts/fillers.tcl flow/sce_part/settings.tcl flow/sce_part/clock.tcl flow/sce_part/route.tcl,\
 	  SCE_ECO_STEP=plan SCE_LEVEL=sce_part $(OPENROAD) flow/scripts/eco_buffer.tcl && \
-	  { SCE_ECO_STEP=apply SCE_LEVEL=sce_part $(OPENROAD) flow/scripts/eco_buffer.tcl || \
-	    SCE_ECO_STEP=apply SCE_LEVEL=sce_part $(OPENROAD) flow/scripts/eco_buffer.tcl; })
+	  { for attempt in 1 2 3 4 5 6; do \
+	      SCE_ECO_STEP=apply SCE_LEVEL=sce_part $(OPENROAD) flow/scripts/eco_buffer.tcl && exit 0; done; exit 1; })
 
 final-part: eco-part
 	$(call stage,$(BUILD)/sce_part/final.odb,$(BUILD)/sce_part/eco.odb $(COMMON_TCL) $(PART_SDC) \
@@ -230,8 +232,8 @@ eco-top: route-top
 	  flow/scripts/eco_buffer.tcl flow/scripts/fillers.tcl flow/sce_top/settings.tcl flow/sce_top/clock.tcl flow/sce_top/route.tcl flow/sce_top/eco.tcl,\
 	  SCE_ECO_STEP=plan SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/eco_buffer.tcl && \
 	  SCE_ECO_STEP=plan_hold SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/eco_buffer.tcl && \
-	  { SCE_ECO_STEP=apply SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/eco_buffer.tcl || \
-	    SCE_ECO_STEP=apply SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/eco_buffer.tcl; })
+	  { for attempt in 1 2 3 4 5 6; do \
+	      SCE_ECO_STEP=apply SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/eco_buffer.tcl && exit 0; done; exit 1; })
 
 final-top: eco-top
 	$(call stage,$(BUILD)/sce_top/final.odb,$(BUILD)/sce_top/eco.odb $(PART_CTS_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
