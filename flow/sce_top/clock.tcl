@@ -3,8 +3,11 @@
 # trial S1 on the placed database of commit 637d3c9 (runs/r9_closure.rst),
 # at the tree stage (SS, the clock layer's estimate, against the SLVT
 # partition's views), the partitions' clock pins came at 245 to 256 ps
-# against 279 to 291 ps with LVT, the latest top sink at 525.8 against
-# 611.4 ps, and setup at SS read +22.6 against -77.6 ps.
+# against 279 to 291 ps with LVT, and the latest top sink at 525.8 against
+# 611.4 ps. The stage's own setup figure at SS was +17.2 ps, against -4.7 ps
+# with LVT. (The -77.6 ps that commit 37780ab gave for LVT timed the LVT top
+# against the SLVT partition's views and is void.) In closure run R9 flat
+# timing read insertion 576.3 ps and skew across both levels 87.2 ps.
 set clock_layer M6
 set clock_layers M5-M7
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
