@@ -144,6 +144,22 @@ R8     top, clean make             detailed route    --        --         --    
 R8     top, clean make             final (h)         -12.1     -0.016     +25.3   --        0           64,315 (i)
 R8     top, ECO on R8 (r)          ECO (s)           +3.3      0.0        --      --        0           --
 R8     top, ECO on R8 (r)          final (h)         -4.3 (t)  -0.004     +25.3   --        0           --
+R9     partition, SLVT clock       clock tree (c)    +49.1     0.0        +8.6    --        --          --
+R9     partition, SLVT clock       hold at FF (m)    +246.0    0.0        +5.8    --        --          --
+R9     partition, SLVT clock       global route      -3.0      n/a        +20.2   0         --          --
+R9     partition, SLVT clock       global route (j)  +35.4     0.0        +12.9   0         --          --
+R9     partition, SLVT clock       FF hold, GRT (n)  +233.3    0.0        +9.7    --        --          --
+R9     partition, SLVT clock       detailed route    --        --         --      --        0           --
+R9     partition, SLVT clock       ECO (s)           -6.8      --         +2.4    --        0           --
+R9     partition, SLVT clock       final (h)         -6.8      -0.012     +22.9   --        0           83,795 (i)
+R9     top, SLVT clock             clock tree (c)    +42.9     0.0        +13.4   --        --          --
+R9     top, SLVT clock             hold at FF (m)    +182.5    0.0        +2.4    --        --          --
+R9     top, SLVT clock             global route      -376.2    n/a        +25.2   17        --          --
+R9     top, SLVT clock             global route (j)  +35.8     0.0        +16.4   --        --          --
+R9     top, SLVT clock             FF hold, GRT (n)  +221.5    0.0        +7.8    --        --          --
+R9     top, SLVT clock             detailed route    --        --         --      --        0           --
+R9     top, SLVT clock             ECO (s)           -26.6     --         +7.8    --        0           --
+R9     top, SLVT clock             final (h)         -41.9     -0.072     +31.7   --        0           63,893 (i)
 =====  ==========================  ================  ========  =========  ======  ========  ==========  ============
 
 (a) with an unfinished version of the run merge in the tree.
@@ -203,6 +219,12 @@ the FF Liberty alone; the setup column is FF's.
 (t) ``scan_en`` into ``u_part3``, timed only in the flow's constraints; the sign-off's ``func``
     mode holds ``scan_en`` at 0, and its slack check passes on this database.
 
+R9 built both levels from an empty build/ in three makes at ``37780ab``, ``e44e289`` and
+``5760775``, each going on from the stages the one before had finished (``r9_closure``); the
+setup figures of the top's ECO and final rows are ``scan_en`` into ``u_part3``, as under (t), and
+the top's worst path in ``func`` on its final database reads +8.6 ps against the partition's
+clock-tree views.
+
 R8 is one clean ``make signoff`` of commit ``f3f17fe`` (release 1.1). Every figure it shares with
 R7 is equal, so its rows up to the top's final repeat R7's.
 
@@ -225,3 +247,4 @@ Records:
 * :doc:`r6_closure` (R6: closure run, ``make signoff`` on a clean clone of ``9f8e3f3``)
 * :doc:`r7_closure` (R7: fed return branches at the top and the partition ECO stage, on a clean clone of ``7050807``)
 * :doc:`r8_closure` (R8: release 1.1, one clean ``make signoff`` of ``f3f17fe`` in 3 h 53 min, and the top's ECO stage on its routed database)
+* :doc:`r9_closure` (R9: SLVT clock trees and both ECO stages, in three makes; clock trial S1)

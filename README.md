@@ -9,40 +9,42 @@ top (`sce_top`) with four placements of one hardened partition (`sce_part`).
 
 ![Routed top with its four partitions (closure runs R7 and R8, which are equal)](doc/layout.png)
 
-**Status: the partition is signed off; the top and flat timing are not.** Release 1.1 is commit
-`f3f17fe`, recorded by closure run R8 (`runs/r8_closure.rst`): one `make -j4 signoff
-ROUTES=side-by-side SIGNOFF_FLAGS=--record` on a clean clone with `build/` empty, in 3 h 53 min
-from synthesis to both sign-off runs and the own checks, then `signoff run --release` on each
-level. Release 1.0 is commit `51928be` (run R2). The figures below come from R8 unless a row
-names another. R8 repeats every figure of closure run R7, which reached them in two makes.
+**Status: not signed off at this commit.** Release 1.1 is commit `f3f17fe`, recorded by closure
+run R8 (`runs/r8_closure.rst`): one clean `make -j4 signoff ROUTES=side-by-side
+SIGNOFF_FLAGS=--record`, in which the partition signed off (`SIGNOFF PASS sce_part: 28 passed`,
+and 29 under `--release`) and the top did not (open on slack and the die-aspect goal). Release
+1.0 is commit `51928be` (run R2). The figures below come from closure run R9 at commit `5760775`
+(`runs/r9_closure.rst`) unless a row names another run. R9 built both levels from an empty
+`build/` in three makes, each at a later commit that changed only the stages still to run; its
+stages are those that one clean make of `5760775` runs, but no single clean make of it was run.
 
-- **The partition is signed off in a clean make**: `SIGNOFF PASS sce_part: 28 passed` in R8's
-  own sign-off run. Setup +2.5 ps at SS, hold +0.1 ps at FF, no pin over a slew limit, IR drop
-  0.393%. `signoff run --release` on R8's partition: `SIGNOFF PASS sce_part: 29 passed`.
-- **The top is not signed off in R8**: `SIGNOFF OPEN sce_top: 27 passed; open: slack, goals`.
-  Setup misses by 12.1 ps at SS on one endpoint (`u_lookup.u_index.beat_id[0]` into
-  `u_lookup.u_fetch.fill_bucket[19]` through eight BUFx2 and BUFx3 from synthesis) and FF hold
-  by 2.9 ps on 4 endpoints. `goals` is open on the die-aspect goal, whose locked formula names
-  figures that the command does not write (`signoff/pending`).
-  `signoff run --release` on R8's top, where nothing may be open: `SIGNOFF FAIL sce_top: 28
-  passed; failed: slack, goals`.
-- **The top's ECO stage closes its slack on R8's routed database, outside a clean make.** Since
-  commit `d8c591b` the chain runs route, eco, final at the top too: it sizes the small synthesis
-  buffers of failing setup paths and pads the FF hold misses. Run on a copy of R8's build with
-  `make eco-top final-top`, it put in 20 cells in 29 min, and the top's sign-off on the result
-  (own `--out`) passes its `slack` check at every corner (setup +3.3 ps at SS, hold met at FF).
-  That run read `SIGNOFF FAIL sce_top: 27 passed; failed: slack, record; open: goals`: `slack`
-  failed only on its pending row, which it named as stale, and `record` because that folder's
-  clone held the record of R2 (setup -51.0 ps), not R8's. No clean make at that commit has been
-  run, so the row for the top's slack was taken off the pending list on the strength of that run
-  alone.
-- **Flat timing fails.** With the top's ECO: setup +2.5 ps at SS, hold -4.7 ps at FF on 14
-  endpoints from the top's input ports, whose minimum input delay flat timing takes from a
-  partition register at the clock's mean arrival (R8 without the ECO: -12.1 and -3.9 ps). The
-  clock insertion (699.7 ps against 595) and skew (113.0 ps against 100) targets are missed, as
-  in R6 and R7; their causes and attempts are in `signoff/pending`. The partition budgets hold at
-  all four placements.
-- IR drop is met at both levels and summed: 0.393% + 1.722% = 2.115% against 3%.
+R9 gives every clock buffer, trunk buffer, leaf buffer and clock-gate copy of both levels an SLVT
+master, and runs both ECO stages in the chain:
+
+- **Clock insertion and skew across both levels are met in flat timing for the first time**:
+  insertion 576.3 ps against 595 (R8: 699.7), skew across both levels 87.2 ps against 100 (R8:
+  113.0), trunk 275.5 to 287.8 ps and partition branches 276.2 to 276.4 ps against 290 each,
+  partition clock pins within 12.3 ps against 15. Still over: skew inside a partition (58.5 ps
+  against 40), the top's sinks against the partitions' mean (-30.4 to +56.8 ps against 0 to 30 ps
+  under) and the SRAM clock pins (up to +35.9 ps against +30).
+- **The partition is not signed off in R9**: `SIGNOFF FAIL sce_part: 26 passed; failed: slack, electrical`. It misses setup by 6.8 ps at SS on
+  3 endpoints, because its ECO split a test-enable net that also carries that path and added
+  51.8 ps to it (-3.4 ps before the ECO), and two pins of one net (`net7575`, behind a BUFx2 from
+  placement repair) are over the slew limit at 0.394 ns. R8, with LVT clock trees, met both.
+- **The top in R9 is not signed off**: its sign-off run had not ended when these figures were
+  taken (drc, ir, levels, goals and record had not reported); of the checks that had, only
+  `electrical` failed. Its slack check passes at every corner for the first time in a
+  make: setup +8.6, +170.6 and +226.3 ps and hold +31.7, +20.8 and +7.0 ps at SS, TT and FF (R8:
+  -12.1 ps setup, -2.9 ps FF hold). One pin is over the slew limit at SS
+  (`u_lookup.u_index.beat_data[33]`, 0.356 ns), on the routed database before the ECO as well, and
+  the die-aspect goal is on its pending row (its locked formula names figures that the command
+  does not write).
+- **Flat timing fails** on setup (-6.8 ps, the partition's path above in each copy), FF hold
+  (-2.0 ps on one endpoint, `u_part1/sts_idle` into the top) and the clock rows above. The top's
+  input ports, padded by the top's ECO to a 17 ps hold target, no longer miss (R8 with the top ECO:
+  -4.7 ps on 14 of them). The partition budgets hold at all four placements.
+- IR drop: the partition reads 0.474% (R8: 0.393%); the top's figure and the sum were not read in
+  R9 (R8: 1.722% and 2.115% against 3%).
 - Every mutant survivor of the functional mode that has an equivalence argument is proved:
   partition 95 and 99 and top 13, 95 and 105 (`make formal-mutants`), top 13 under the
   specification's minimum reset length and partition 95 under the interface rule that `lkr_`
@@ -56,43 +58,42 @@ that RTL.
 
 ## Targets
 
-Figures are at the slow corner (SS, LVT first) with 5% derate and 33 ps uncertainty unless a
-corner is named; `runs/runs.rst` holds the runs. R8 is release 1.1, one clean `make signoff` of
-commit `f3f17fe` (`runs/r8_closure.rst`); "R8 sign-off" is that make's sign-off run of a level.
-"R8 + top ECO" is the top's ECO stage of commit `d8c591b` run on a copy of R8's build, with the
-top's sign-off (own `--out`) and `make flat-timing` on its result. R7 gave the same figures as R8
-wherever both were measured.
+Figures are at the slow corner (SS) with 5% derate and 33 ps uncertainty unless a corner is
+named; `runs/runs.rst` holds the runs. R9 is closure run R9 at commit `5760775`
+(`runs/r9_closure.rst`), built in three makes from an empty `build/`; "R9 sign-off" is its
+sign-off run of a level. R8 is release 1.1, one clean `make signoff` of commit `f3f17fe`
+(`runs/r8_closure.rst`), with LVT clock trees.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| global route overflow | 0 | 0 in the partition; 165 on M6 at the top's first global route (R6: 15), which the detailed route cleared | R8 |
-| detailed route violations | 0 | 0 at both levels, and 0 after each level's ECO stage | R8; R8 + top ECO |
-| setup and hold, partition alone, extracted | >= 0 | setup +2.5 ps at SS (R6: -2.7 ps); hold +10.4, +5.1 and +0.1 ps at SS, TT and FF | R8 sign-off (PASS) |
-| setup and hold, top against the partition's views, extracted | >= 0 | R8: setup -12.1 ps at SS (1 endpoint; R6: -100.4 ps over 669), hold met at SS and TT, -2.9 ps at FF (4 endpoints). With the top's ECO: setup +3.3 ps at SS, hold +18.0, +11.9 and +3.5 ps at SS, TT and FF, port-register skew 55.1 ps | R8 sign-off; R8 + top ECO |
-| setup WNS, both levels flat, extracted | >= 0 | +2.5 ps at SS with the top's ECO; -12.1 ps (1 endpoint) in R8 | R8 + top ECO, R8, `make flat-timing` |
-| hold WNS, both levels flat, extracted | >= 0 | +10.6 ps at SS, -4.7 ps at FF (14 endpoints, all from the top's input ports) with the top's ECO; R8: +9.5 ps and -3.9 ps (15) | R8 + top ECO, R8, `make flat-timing` |
-| clock insertion delay | <= 595 ps | 699.7 ps (R6: 672.3 ps) | R8, `make flat-timing` |
-| clock skew across both levels, one derate | <= 100 ps | 113.0 ps (185.9 ps with early and late); R6: 132.3 ps | R8, `make flat-timing` |
-| skew inside a partition | <= 40 ps | 70.3 ps (R6: 70.3 ps) | R8, `make flat-timing` |
-| partition clock pins: spread, trunk | <= 15 ps, <= 290 ps | 15.6 ps, 336.7 to 352.3 ps | R8, `make flat-timing` |
-| partition pin to its sinks | <= 290 ps | 337.1 to 337.7 ps | R8, `make flat-timing` |
-| top sinks against the partitions' mean | 0 to 30 ps under | -48.3 to +64.7 ps (R6: -79.4 to +44.3 ps) | R8, `make flat-timing` |
-| SRAM clock pins after their registers' mean | 0 to +30 ps | +6.8 to +46.4 ps | R8, `make flat-timing` |
-| partition budget (461 ps inside) at all four placements | met | met, at least 50.4 ps left (R6: 97.7 ps) | R8, `make flat-timing` |
-| port-register skew at the top | <= 55.6 ps (5%) | 55.1 ps at SS (R6: 66.8 ps) | R8 sign-off (clocks) |
+| global route overflow | 0 | 0 in the partition; 17 at the top's first global route (R8: 165), which the detailed route cleared | R9 |
+| detailed route violations | 0 | 0 at both levels, and 0 after each level's ECO stage | R9 |
+| setup and hold, partition alone, extracted | >= 0 | R9: setup -6.8 ps at SS (3 endpoints; the ECO's split of a test-enable net that carries the path); hold +22.9, +11.8 and +2.4 ps at SS, TT and FF (R8: +0.1 ps at FF). R8: setup +2.5 ps, hold +10.4, +5.1 and +0.1 ps at SS, TT and FF | R9 sign-off; R8 sign-off (PASS) |
+| setup and hold, top against the partition's views, extracted | >= 0 | setup +8.6, +170.6 and +226.3 ps, hold +31.7, +20.8 and +7.0 ps at SS, TT and FF (R8: setup -12.1 ps, FF hold -2.9 ps) | R9 sign-off |
+| setup WNS, both levels flat, extracted | >= 0 | -6.8 ps at SS (12 endpoints, the partition's path in each copy); R8 with the top's ECO: +2.5 ps | R9, `make flat-timing` |
+| hold WNS, both levels flat, extracted | >= 0 | +22.9 ps at SS, -2.0 ps at FF (1 endpoint, `u_part1/sts_idle` into the top); R8 with the top's ECO: -4.7 ps at FF (14, top input ports) | R9, `make flat-timing` |
+| clock insertion delay | <= 595 ps | 576.3 ps (R8: 699.7 ps) | R9, `make flat-timing` |
+| clock skew across both levels, one derate | <= 100 ps | 87.2 ps (147.6 ps with early and late); R8: 113.0 ps | R9, `make flat-timing` |
+| skew inside a partition | <= 40 ps | 58.5 ps (R8: 70.3 ps) | R9, `make flat-timing` |
+| partition clock pins: spread, trunk | <= 15 ps, <= 290 ps | 12.3 ps, 275.5 to 287.8 ps (R8: 15.6 ps, 336.7 to 352.3 ps) | R9, `make flat-timing` |
+| partition pin to its sinks | <= 290 ps | 276.2 to 276.4 ps (R8: 337.1 to 337.7 ps) | R9, `make flat-timing` |
+| top sinks against the partitions' mean | 0 to 30 ps under | -30.4 to +56.8 ps (R8: -48.3 to +64.7 ps) | R9, `make flat-timing` |
+| SRAM clock pins after their registers' mean | 0 to +30 ps | +7.2 to +35.9 ps (R8: +6.8 to +46.4 ps) | R9, `make flat-timing` |
+| partition budget (461 ps inside) at all four placements | met | met, at least 71.7 ps left (R8: 50.4 ps) | R9, `make flat-timing` |
+| port-register skew at the top | <= 55.6 ps (5%) | within the limit (the clocks check passed); the figure was not read (R8: 55.1 ps) | R9 sign-off (clocks) |
 | utilization at RTL freeze | 53%, 52% | 53.1% (P4), 52.2% (T3) | `make targets-part`, `make targets-top` |
-| SLVT share per level | <= 28% | 0% of 84,486 (partition) and of 64,315 cells (top), LVT only | R8, `make targets-part`, `make targets-top` |
-| utilization on the final database (figure) | -- | 55.4% (partition), 56.1% (top) | R8 |
-| scan shift through every chain | all pass | 4 of 4 (partition), 21 of 21 (top with four partitions) | R8, `make scan-shift-part`, `make scan-shift-top` |
+| SLVT share per level | <= 28% | 2.3% of 83,795 cells (partition), 2.2% of 63,893 (top): the clock trees | R9, `make targets-part`, `make targets-top` |
+| utilization on the final database (figure) | -- | 55.3% (partition), 56.0% (top) | R9 |
+| scan shift through every chain | all pass | 4 of 4 (partition), 21 of 21 (top with four partitions) | R9, `make scan-shift-part`, `make scan-shift-top` |
 | throughput, scaled to 8 lanes | >= 900 anchors per 1,000 cycles | 958 (479 at 4 lanes); 972 at 1.36 anchors per index access (run `sparse`) | top bench `workload`, `sparse` |
-| static IR drop per rail, summed over both levels | <= 3% | 2.115% (0.393% + 1.722%); R6: 2.180% | R8 sign-off, `make ir-sum` |
-| static IR drop, partition alone | <= 0.75% | 0.393% | R8 sign-off |
-| static IR drop, top alone | <= 2.25% | 1.722% | R8 sign-off |
-| slew and capacitance | none over | none over at either level (R6: 3 slew pins in the partition, 2 at the top) | R8 sign-off; R8 + top ECO |
-| die outline | 222.048 x 167.400 and 531.360 x 355.320 um at RTL freeze, area within 1% | as at RTL freeze; areas 37,171 and 188,803 um2; top aspect 1.495 | R8, sign-off goals (partition), `make targets-top` |
-| logic cells | 77,000 and 47,000 in the size check | 77,902 and 47,061 at synthesis | R8 sign-off (size) |
-| front sign-off (lock, design, bench, coverage, mutants) | PASS | PASS at both levels | R8 sign-off |
-| CI (`bash .ci/run`) from a fresh clone | passes | passed in 849 s (about 14 min) with an empty HOME | commit `d1d00fa` |
+| static IR drop per rail, summed over both levels | <= 3% | not read in R9; R8: 2.115% (0.393% + 1.722%) | R8 sign-off, `make ir-sum` |
+| static IR drop, partition alone | <= 0.75% | 0.474% (R8: 0.393%) | R9 sign-off |
+| static IR drop, top alone | <= 2.25% | not read in R9; R8: 1.722% | R8 sign-off |
+| slew and capacitance | none over | partition: 2 pins over the slew limit at every corner (0.394 ns at SS, one net behind a BUFx2); top: 1 pin over at SS (0.356 ns, a data net on the routed database) | R9 sign-off |
+| die outline | 222.048 x 167.400 and 531.360 x 355.320 um at RTL freeze, area within 1% | as at RTL freeze; areas 37,171 and 188,803 um2; top aspect 1.495 | R9, sign-off goals (partition), `make targets-top` |
+| logic cells | 77,000 and 47,000 in the size check | 77,902 and 47,061 at synthesis | R9 sign-off (size) |
+| front sign-off (lock, design, bench, coverage, mutants) | PASS | PASS at both levels | R9 sign-off |
+| CI (`bash .ci/run`) from a fresh clone | passes | passed in 2,448 s with an empty HOME, beside R9's ECO stages and at the lowest priority | commit `5760775` |
 
 ## Layout of the repository
 
@@ -148,17 +149,20 @@ cache folder; everything in it is rebuilt from committed files.
 
 The open items, each with its figure, are in `signoff/pending`. The main ones:
 
-- The top's ECO stage is in the chain since commit `d8c591b`, but its results come from one run
-  on a copy of R8's build, not from a clean make: R8 itself reads top setup -12.1 ps and FF hold
-  -2.9 ps. A clean `make signoff` at a commit with the stage (about 4 h 30 min with both ECO
-  stages) is the next run.
-- Flat timing misses FF hold by 4.7 ps on 14 paths from the top's input ports. Their minimum
-  input delay is 0 from a partition register at the clock's mean arrival, which flat timing takes
-  among the partitions' sinks with their early arrival at FF, while the top's ECO times the top
-  alone, where these paths read over its 5 ps target.
-- Clock insertion (699.7 ps against 595) and skew (113.0 ps against 100, 70.3 ps inside a
-  partition against 40) are not met. The band's feed and head still read later extracted than
-  estimated, and the spine's sinks now sit above the partitions' mean.
+- The partition lost its sign-off in R9 through its ECO stage and one unrepaired net: the ECO
+  split a test-enable net that also carries the path `u_merge.state[1]` to `u_merge.pair[0][103]`
+  (setup -6.8 ps at SS), and `net7575` behind a BUFx2 reaches 0.394 ns of slew at two pins. The
+  next steps are an ECO plan that keeps the loads of failing setup paths on their driver and sizes
+  the drivers of pins over the slew limit, then a clean make. R8 (release 1.1, LVT clock trees)
+  met both.
+- R9 is not one clean make: it ran as three makes at three commits, each going on from the stages
+  the one before had finished, after two stops on faults of the SLVT change (fillers) and of the
+  ECO's retries (DRT-1231). No `signoff run --release` was run on R9.
+- Flat timing misses setup by the partition's path above and FF hold by 2.0 ps on one path
+  (`u_part1/sts_idle` into the top). Skew inside a partition (58.5 ps against 40), the top's sinks
+  against the partitions' mean (-30.4 to +56.8 ps against a window 0 to 30 ps under it) and the
+  SRAM clock offsets (up to +35.9 ps against +30) are not met; insertion and skew across both
+  levels are.
 - The clock-gate enables fan out to every copy of their gate with no duplicated last gate
   (design review row C5), and the partition's minimum input delays are still 0 against the
   partitions' mean clock arrival (row C4).
