@@ -36,13 +36,14 @@ Partition (make 3, 04:59 to 05:30)::
 
     SIGNOFF FAIL sce_part (not signed off): 26 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Top (make 3, from 05:30)::
+Top (make 3, 05:30 to 06:30)::
 
-    (the run had not ended when this record was written; see Top sign-off)
+    SIGNOFF FAIL sce_top (not signed off): 26 passed; failed: electrical, levels; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
 
-The own checks: ``make flat-timing`` fails (below); targets of both levels, the pin tables, scan
-shift at both levels and the four-state reset check at both levels pass. R8's record in
-``runs/signoff.csv`` is kept until a make writes the record whole.
+``levels`` fails because the partition's run fails. The own checks: ``make flat-timing`` fails
+(exit 2, below); targets of both levels, the pin tables, scan shift at both levels, the four-state
+reset check at both levels and ``make ir-sum`` (0.474% + 1.772% = 2.247% against 3%) pass. Make 3
+ran from 04:11 to 06:30 and exits 1. ``runs/signoff.csv`` is R9's record, written by both runs.
 
 What R9 changed
 ---------------
@@ -201,8 +202,8 @@ at both levels pass.
 Top sign-off
 ------------
 
-``signoff run signoff/sce_top.toml -j 10 --record`` in make 3, from 05:30. Its checks as they
-reported::
+``signoff run signoff/sce_top.toml -j 10 --record`` in make 3, 05:30 to 06:30. The checks that
+matter here::
 
     FAIL  electrical   11 of 13 items passed, 965 s
             fail slew/func/SS: 1 pins over; worst u_lookup.u_index.beat_data[33]$_DFF_P_/D 0.3559 ns (at most 0.32)
@@ -211,13 +212,15 @@ reported::
     PASS  clocks       16 of 16 items passed, 1316 s
     PASS  lvs          7 of 7 items passed, 1527 s
     PASS  mutants      2 of 2 items passed, 1567 s
+    PASS  drc          3 of 3 items passed, 3341 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail sce_part: build/signoff/sce_part/report.json says FAIL
+    OPEN  goals        3 of 4 items passed, 0 s
 
 The worst slack of each corner in ``func``, from the run's ``setup.rpt`` and ``hold.rpt``: setup
 +8.6, +170.6 and +226.3 ps and hold +31.7, +20.8 and +7.0 ps at SS, TT and FF (R8: setup -12.1 ps,
 FF hold -2.9 ps). The slew pin was over on the routed database before the ECO too (the ECO's
 report lists it at 0.356 ns); no stage after the detailed route repairs a data net's slew.
 
-The run had not ended at 06:30, when this record was written: drc, ir, levels, goals and record
-had not reported, and the make's closing lines (every check's exit status) were not read. The
-top's verdict in R9 is therefore not recorded here; with ``electrical`` failed it cannot be PASS,
-and ``goals`` stays open on its pending row.
+Port-register skew is 40.4 ps against 55.6 (R8: 55.1 ps), IR drop 1.772%, power 179.5 mW, 63,893
+cells. ``goals`` is open on its pending row (the die-aspect figure names).

@@ -31,9 +31,8 @@ master, and runs both ECO stages in the chain:
   3 endpoints, because its ECO split a test-enable net that also carries that path and added
   51.8 ps to it (-3.4 ps before the ECO), and two pins of one net (`net7575`, behind a BUFx2 from
   placement repair) are over the slew limit at 0.394 ns. R8, with LVT clock trees, met both.
-- **The top in R9 is not signed off**: its sign-off run had not ended when these figures were
-  taken (drc, ir, levels, goals and record had not reported); of the checks that had, only
-  `electrical` failed. Its slack check passes at every corner for the first time in a
+- **The top in R9 is not signed off**: `SIGNOFF FAIL sce_top: 26 passed; failed: electrical,
+  levels; open: goals` (`levels` fails because the partition's run fails). Its slack check passes at every corner for the first time in a
   make: setup +8.6, +170.6 and +226.3 ps and hold +31.7, +20.8 and +7.0 ps at SS, TT and FF (R8:
   -12.1 ps setup, -2.9 ps FF hold). One pin is over the slew limit at SS
   (`u_lookup.u_index.beat_data[33]`, 0.356 ns), on the routed database before the ECO as well, and
@@ -43,8 +42,8 @@ master, and runs both ECO stages in the chain:
   (-2.0 ps on one endpoint, `u_part1/sts_idle` into the top) and the clock rows above. The top's
   input ports, padded by the top's ECO to a 17 ps hold target, no longer miss (R8 with the top ECO:
   -4.7 ps on 14 of them). The partition budgets hold at all four placements.
-- IR drop: the partition reads 0.474% (R8: 0.393%); the top's figure and the sum were not read in
-  R9 (R8: 1.722% and 2.115% against 3%).
+- IR drop is met at both levels and summed: 0.474% + 1.772% = 2.247% against 3% (R8: 2.115%);
+  the SLVT clock cells add to it.
 - Every mutant survivor of the functional mode that has an equivalence argument is proved:
   partition 95 and 99 and top 13, 95 and 105 (`make formal-mutants`), top 13 under the
   specification's minimum reset length and partition 95 under the interface rule that `lkr_`
@@ -80,15 +79,15 @@ sign-off run of a level. R8 is release 1.1, one clean `make signoff` of commit `
 | top sinks against the partitions' mean | 0 to 30 ps under | -30.4 to +56.8 ps (R8: -48.3 to +64.7 ps) | R9, `make flat-timing` |
 | SRAM clock pins after their registers' mean | 0 to +30 ps | +7.2 to +35.9 ps (R8: +6.8 to +46.4 ps) | R9, `make flat-timing` |
 | partition budget (461 ps inside) at all four placements | met | met, at least 71.7 ps left (R8: 50.4 ps) | R9, `make flat-timing` |
-| port-register skew at the top | <= 55.6 ps (5%) | within the limit (the clocks check passed); the figure was not read (R8: 55.1 ps) | R9 sign-off (clocks) |
+| port-register skew at the top | <= 55.6 ps (5%) | 40.4 ps at SS (R8: 55.1 ps) | R9 sign-off (clocks) |
 | utilization at RTL freeze | 53%, 52% | 53.1% (P4), 52.2% (T3) | `make targets-part`, `make targets-top` |
 | SLVT share per level | <= 28% | 2.3% of 83,795 cells (partition), 2.2% of 63,893 (top): the clock trees | R9, `make targets-part`, `make targets-top` |
 | utilization on the final database (figure) | -- | 55.3% (partition), 56.0% (top) | R9 |
 | scan shift through every chain | all pass | 4 of 4 (partition), 21 of 21 (top with four partitions) | R9, `make scan-shift-part`, `make scan-shift-top` |
 | throughput, scaled to 8 lanes | >= 900 anchors per 1,000 cycles | 958 (479 at 4 lanes); 972 at 1.36 anchors per index access (run `sparse`) | top bench `workload`, `sparse` |
-| static IR drop per rail, summed over both levels | <= 3% | not read in R9; R8: 2.115% (0.393% + 1.722%) | R8 sign-off, `make ir-sum` |
+| static IR drop per rail, summed over both levels | <= 3% | 2.247% (0.474% + 1.772%); R8: 2.115% | R9 sign-off, `make ir-sum` |
 | static IR drop, partition alone | <= 0.75% | 0.474% (R8: 0.393%) | R9 sign-off |
-| static IR drop, top alone | <= 2.25% | not read in R9; R8: 1.722% | R8 sign-off |
+| static IR drop, top alone | <= 2.25% | 1.772% (R8: 1.722%) | R9 sign-off |
 | slew and capacitance | none over | partition: 2 pins over the slew limit at every corner (0.394 ns at SS, one net behind a BUFx2); top: 1 pin over at SS (0.356 ns, a data net on the routed database) | R9 sign-off |
 | die outline | 222.048 x 167.400 and 531.360 x 355.320 um at RTL freeze, area within 1% | as at RTL freeze; areas 37,171 and 188,803 um2; top aspect 1.495 | R9, sign-off goals (partition), `make targets-top` |
 | logic cells | 77,000 and 47,000 in the size check | 77,902 and 47,061 at synthesis | R9 sign-off (size) |
