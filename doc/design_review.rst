@@ -58,7 +58,8 @@ built yet and is listed in ``signoff/pending``.
      - Reads open at ``rst_n`` return after reset and are taken for new ones, or ``rready`` stays
        low, or the intake parses a base beat as a header.
      - serious
-     - ``rst_n`` is ARESETn of all three AXI ports. Beats of IDs with no open access are dropped.
+     - ``rst_n`` is ARESETn of all three AXI ports. R beats that arrive during the cache sweep after
+       a core reset are dropped. Every other R beat must belong to an access whose AR was accepted.
      - Top run ``reset_core`` with stale R beats after reset, and the Murphi message model.
    * - R7
      - w changes from 10 to 19 while a read seeds, so the result depends on synchronizer timing.

@@ -58,14 +58,16 @@ Read stream
 ~~~~~~~~~~~
 
 A read is a header beat followed by ceil(*L* / 32) base beats. The header carries the read
-identifier in bits 31:0 and the length *L* in bits 55:32. Base *j* is in beat 1 + *j* / 32, bits
-2(*j* mod 32) + 1 to 2(*j* mod 32). Bits beyond the read's last base are ignored. A read of length 0
-is the header alone. The length alone decides where the next header is, so ``s_read_tlast`` and
-``s_read_tkeep`` are not checked.
+identifier in bits 31:0 and the length *L* in bits 55:32, and bits 63:56 are ignored. Base *j* is in
+beat 1 + *j* / 32, bits 2(*j* mod 32) + 1 to 2(*j* mod 32). Bits beyond the read's last base are
+ignored. A read of length 0 is the header alone. The length alone decides where the next header is,
+so ``s_read_tlast`` and ``s_read_tkeep`` are not checked.
 
 ``s_read_tready`` is 0 while the core is in reset, during a cache sweep, and while the staging ring
 or its table of 8 reads has no room for the next word or header. A read longer than 16,384 bases
-takes no room: its beats are accepted at one a cycle and dropped.
+takes no room in the ring or the table, and its beats are accepted at one a cycle and dropped. Its
+header still waits behind any earlier beat that waits for room, and while the end-of-read record of
+an earlier too-long read waits to be sent.
 
 Chain stream
 ~~~~~~~~~~~~
@@ -80,20 +82,27 @@ Index port
 
 One access is open at most per ARID. The top issues a record read (ARLEN 1) only for a lookup that
 missed the cache or hit a bucket with *n* > 0. Where *n* > 6, the rest of the list is read on the
-same ARID after the record's last beat. ``m_idx_rready`` is 1 whenever the core is out of reset. An R
-beat whose ARID has no open access is dropped. A beat with RRESP of 2 or 3 ends the lookup with status
-error, and the record is not cached. Beats after an error beat on the same access are dropped.
+same ARID after the record's last beat. ``m_idx_rready`` is 1 whenever the core is out of reset. R
+beats that arrive during the sweep after a core reset are accepted and dropped. Otherwise every R beat
+must belong to an access whose AR has been accepted. A beat with RRESP of 2 or 3 ends the lookup with
+status error, and the record is not cached. Beats after an error beat on the same access are dropped.
 
 Registers
 ---------
 
 The register block is in ``pclk`` and registers the APB inputs, so every access has at least one
 wait state. Reads of ``ID`` and of the configuration registers complete in the APB domain after
-exactly one wait state. A write to a configuration register and a read of a counter cross to the
-core by the handshake, and PREADY stays low until the core acknowledges (about 6 ``pclk`` cycles).
-An access to a core-domain register while the core is in reset completes after one wait state with
-PSLVERR. An access whose setup phase falls inside the synchronized APB reset completes normally
-once the reset ends. An address that is not listed reads 0 and completes with PSLVERR.
+exactly one wait state. A write to ``ID``, ``STATUS``, ``READS`` or ``ANCHORS`` completes there too,
+with PSLVERR, and changes nothing. A write to ``SEED``, ``CHAIN0``, ``CHAIN1``, ``TABLE_BASE`` or
+``BUCKET_BITS`` and a read of ``STATUS``, ``READS`` or ``ANCHORS`` cross to the core by the handshake,
+and PREADY stays low until the core acknowledges (about 6 ``pclk`` cycles). Such an access while the
+core is in reset completes after one wait state with PSLVERR and changes nothing, except a ``STATUS``
+read (below). An access that a core reset cuts completes either normally, and a write then takes
+effect, or as it would during the reset, and a write then changes nothing. The exception is a write
+whose acknowledge reaches the register block in the same ``pclk`` cycle as the reset. It completes
+with PSLVERR and still takes effect. An access whose setup phase falls inside the synchronized APB
+reset completes normally once the reset ends. An address that is not listed reads 0 and completes
+with PSLVERR. Bits outside the fields read as 0 and are ignored on writes.
 
 =======  ===============  ====  ============  =================================================
 offset   name             type  reset         fields
@@ -111,10 +120,16 @@ offset   name             type  reset         fields
 =======  ===============  ====  ============  =================================================
 
 ``STATUS`` reads bits 1 and 2 through the handshake. While the core is in reset it completes at once
-with 1 and without PSLVERR.
+with 1 and without PSLVERR. Bit 1 is set when no read is staged, in a partition or waiting to send a
+record and no index access is open, also during a sweep. ``TABLE_BASE`` and ``BUCKET_BITS`` writes
+complete with PSLVERR and change nothing while bit 1 is clear. A write to either during a sweep is
+taken and restarts the sweep. A write whose access overlaps the acceptance of a header may be taken
+or refused.
+
 Values of k or w outside 1 to 16 are written as given and read back, and a read that uses them is
-taken with k or w clamped to 1 to 16. ``TABLE_BASE`` and ``BUCKET_BITS`` writes complete with
-PSLVERR while the engine is busy. ``READS`` and ``ANCHORS`` wrap at 2^32.
+taken with k or w clamped to 1 to 16. Values of ``BUCKET_BITS`` outside 12 to 24 are stored and read
+back and must not be used for reads. ``READS`` and ``ANCHORS`` wrap at 2^32. Reads that end in error
+or overflow are not scored, so they add nothing to ``ANCHORS``.
 
 Partition ports
 ---------------
@@ -148,7 +163,8 @@ port               dir   width  meaning
 ``chn_last``       out   1      last beat of a record
 ``chn_credit``     in    1      one entry of the top's 4-entry record queue was freed
 ``sts_idle``       out   1      no read in the partition
-``sts_anchor``     out   1      one anchor scored in the previous cycle
+``sts_anchor``     out   1      one anchor scored in the previous cycle, never for a read that
+                                ends in error or overflow
 ``scan_en``        in    1
 ``test_mode``      in    1
 ``scan_in``        in    4
@@ -170,8 +186,8 @@ registered reset has ended first.
 
 ``lkr_`` has no flow control. The partition accepts a beat in every cycle, which it can because it
 writes positions straight into its anchor store and issues lookups only for a read that holds a free
-half. A lookup's data beats come in order, and the final beat has ``lkr_last`` set. Data of different
-tags can interleave.
+half. A lookup's data beats come in order, and the final beat has ``lkr_last`` set and can carry
+positions. Data of different tags can interleave.
 
 The two header beats of a read on ``seq_``:
 
@@ -209,15 +225,19 @@ rest request against new record request                  rest request first
 R beat for a partition against a hit-empty final beat    R beat first, final beat queued (2 entries);
                                                          lookups for that partition wait while full
 two read headers, one partition free                     the oldest staged read goes first
-APB write during traffic                                 reads whose header is accepted after the
-                                                         write completes use the new value, earlier
-                                                         ones the old one
+``SEED``, ``CHAIN0`` or ``CHAIN1`` write during traffic  reads whose header is accepted after the
+                                                         write completes use the new value, reads
+                                                         accepted before its setup phase the old
+                                                         one, and a read accepted during the access
+                                                         either
 APB access to a core register during core reset          PSLVERR at once, nothing written
 APB access while the core comes out of reset             waits until the core's handshake side has
                                                          seen the request low, then completes
 ``TABLE_BASE`` or ``BUCKET_BITS`` write while busy       PSLVERR, nothing written
 core reset during traffic                                staged reads, lookups and records are lost;
-                                                         R beats of old IDs are dropped
-APB reset alone                                          registers to defaults; the core keeps its
-                                                         last configuration
+                                                         R beats during the sweep that follows are
+                                                         dropped
+APB reset alone                                          registers to defaults; the core keeps each
+                                                         value until a write to that register takes
+                                                         effect or the core is reset
 =======================================================  ===========================================

@@ -229,7 +229,8 @@ registers         APB slave in ``pclk``, handshakes to ``clk``, counters
 The ARID is the partition number (bits 5:4) and the lookup tag (bits 3:0), so the 64-entry table
 needs no allocation and at most one access is open per ID. The record is one burst of two beats
 (ARLEN 1). Where *n* > 6, the rest is a second burst of 2 x ceil((*n* - 6) / 8) beats on the same
-ID, issued after the record's last beat. Rest requests take priority over new record requests.
+ID, issued after the record's last beat. Rest requests take priority over new record requests, but
+up to six record requests picked earlier can still reach the AR channel ahead of a rest request.
 
 The protocol of lookups, fills and result return was model-checked in Murphi before its RTL was
 written (``protocol/``, ``make model``). The models settled these rules:
@@ -246,11 +247,11 @@ written (``protocol/``, ``make model``). The models settled these rules:
 * Beats of IDs opened before a core reset are dropped only while the sweep runs. The memory must
   drop its accesses at ARESETn, which the 2,048 cycles of the sweep cover with a wide margin.
 
-The lookup latency is counted from the partition's ``lkq_`` output flop (edge 0). The top captures
-the request in its input queue for that partition (edge 1), arbitrates it and registers the bank
-address into the SRAM (edge 2), and captures the read data in the read-data register (edge 3). That
-is 3 of the 5 cycles allowed. The four input queues sit on the spine within 40 um of the partitions'
-pins.
+The lookup latency is counted from the partition's ``lkq_`` output flop (edge 0). The top registers
+the request at its boundary (edge 1), writes it into its input queue for that partition (edge 2),
+arbitrates it and reads the bank (edge 3), and captures the read data in the read-data register
+(edge 4). That is 4 of the 5 cycles allowed. The four input queues sit on the spine within 40 um of
+the partitions' pins.
 
 Partition
 ~~~~~~~~~
@@ -457,22 +458,28 @@ Resets
 
 * While the core domain is in reset, ``s_read_tready``, ``m_chain_tvalid``, ``m_idx_arvalid`` and
   ``m_idx_rready`` are 0. Every staged read, open lookup and record in flight is discarded, and the
-  partitions are reset with the top.
+  partitions are reset with the top. ``s_read_tready`` and ``m_idx_rready`` are 0 from the third
+  rising edge of ``clk`` after ``rst_n`` falls, and ``m_idx_rready`` is 1 from the third edge after
+  ``rst_n`` rises. Where ``rst_n`` changes within the setup window of an edge, it can be one edge
+  later.
 * After the core reset, the cache is cleared by a sweep of 2,048 cycles (both banks at once), and
-  ``s_read_tready`` stays 0 until the sweep ends. An R beat whose ID has no open access is accepted
-  and dropped, so the channel never stalls.
+  ``s_read_tready`` stays 0 until the sweep ends. R beats that arrive during the sweep are accepted
+  and dropped. Otherwise every R beat must belong to an access whose AR has been accepted.
 * Configuration registers keep their values through a core reset, since they live in ``pclk``.
+  After a core reset the core takes the values of the configuration registers.
   An APB access to a core-domain register while the core is in reset completes at once with PSLVERR
   and changes nothing.
 * A reset of the APB domain alone returns the registers to their defaults and ends any handshake.
-  The core keeps the values it last received until the next completed write.
+  The core keeps the values it last received until a write to that register takes effect or the
+  core is reset.
 
 Configuration crosses from ``pclk`` to ``clk`` by a four-phase request and acknowledge with
 two-flop synchronizers. The core accepts a request only after it has seen the request low since its
-own reset ended. A write to a per-read register applies to every read whose header is accepted after
-the write completes. ``TABLE_BASE`` and ``BUCKET_BITS`` may be written only while the engine is idle.
-Otherwise the write completes with PSLVERR and changes nothing. A completed write to either starts a
-cache sweep.
+own reset ended. Reads whose header is accepted after a write to a per-read register completes use
+the new value, reads accepted before its setup phase the old one, and a read accepted during the
+access either. ``TABLE_BASE`` and ``BUCKET_BITS`` may be written only while the engine is idle
+(``STATUS`` bit 1). Otherwise the write completes with PSLVERR and changes nothing. A completed
+write to either starts a cache sweep, or restarts one that runs.
 
 Verification
 ------------
