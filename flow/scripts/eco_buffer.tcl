@@ -27,6 +27,10 @@ set hold_file [file join $build eco_hold.txt]
 # where the cells' limit is 0.32 ns.
 set slew_target 0.28
 set split_ratio 0.8
+# A far load whose setup slack at SS is under this stays on its driver, since
+# the buffer adds about 50 ps to its paths (R9's partition lost 3.4 ps to
+# 6.8 ps so on a test-enable net that also carries data).
+set split_keep_slack 60.0
 set buffer_master BUFx12f_ASAP7_75t_L
 
 proc extract {name} {
@@ -40,6 +44,12 @@ proc extract {name} {
 
 proc pin_slew {pin} {
   expr {[get_property $pin slew_max] * 1e-3}
+}
+
+proc setup_slack {pin} {
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack]} { return 1e6 }
+  return $slack
 }
 
 proc net_source {net} {
@@ -116,6 +126,30 @@ if {$step eq "plan"} {
       dict set splits [$net getName] $net
     }
   }
+
+  # Data nets with a load pin over the slew target, which no earlier stage
+  # repairs on extracted parasitics. Clock nets are left alone: the clock
+  # trees are built of SLVT cells only, and a clock pin marks a leaf net.
+  set slew_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set source [net_source $net]
+    if {$source eq ""} continue
+    if {[string match *_SL [[[$source getInst] getMaster] getName]]} continue
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set leaf 1 }
+    }
+    if {$leaf} continue
+    foreach pin [load_pins $net] {
+      if {[pin_slew $pin] > $slew_target} {
+        dict set splits [$net getName] $net
+        incr slew_nets
+        break
+      }
+    }
+  }
+  puts "eco: $slew_nets data nets with a load over $slew_target ns"
 
   # BUFFERS TO SIZE
   # A level that sets eco_size_master (the top) also sizes up the small
@@ -195,12 +229,23 @@ if {$step eq "plan"} {
     set x 0
     set y 0
     foreach pin [load_pins $net] {
-      if {[pin_slew $pin] < $split_ratio * $worst} continue
+      set slew [pin_slew $pin]
+      if {$slew < $split_ratio * $worst} continue
+      set slack [setup_slack $pin]
+      if {$slack < $split_keep_slack && $slew <= $slew_target} {
+        puts [format "eco: net %s keeps %s on its driver (setup %.1f ps, slew %.3f ns)" \
+          $name [get_full_name $pin] $slack $slew]
+        continue
+      }
       set iterm [sta::sta_to_db_pin $pin]
       lappend far [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
       lassign [$iterm getAvgXY] found px py
       set x [expr {$x + $px}]
       set y [expr {$y + $py}]
+    }
+    if {![llength $far]} {
+      puts "eco: net $name not split, every far load is on a path under $split_keep_slack ps"
+      continue
     }
     set source [net_source $net]
     lassign [$source getAvgXY] found dx dy
