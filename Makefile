@@ -52,7 +52,8 @@ endef
         global-place-part global-place-top place-part place-top abstract-part \
         report-part report-top ci-flow check-floorplan-part check-floorplan-top \
         abstract-cts-part cts-part hold-part grt-part grt-hold-part route-part final-part gds-part views-part \
-        cts-top hold-top grt-top grt-hold-top route-top eco-part eco-top final-top gds-top picture-top picture-part
+        cts-top hold-top grt-top grt-hold-top route-top eco-part eco-top final-top gds-top picture-top picture-part \
+        bump-sources
 
 # PARTITION
 synth-part:
@@ -255,6 +256,13 @@ picture-part: final-part
 	SIGNOFF_MODE=func SCE_LEVEL=sce_part SCE_STAGE=final $(OPENROAD) flow/scripts/report.tcl \
 	  > $(BUILD)/sce_part/picture.log 2>&1
 	convert $(BUILD)/sce_part_final.png -resize 1000x -colors 64 doc/layout_part.png
+
+# The bump feed points at the end of signoff/sce_top.toml, from the top's grid.
+bump-sources: pdn-top
+	SCE_DB=$(BUILD)/sce_top/pdn.odb SCE_OUTPUT=$(BUILD)/sce_top/bump_sources.toml $(OPENROAD) scripts/bump_sources.tcl
+	sed -n '1,/^# Written by make bump-sources/p' signoff/sce_top.toml > $(BUILD)/sce_top/sce_top.toml
+	cat $(BUILD)/sce_top/bump_sources.toml >> $(BUILD)/sce_top/sce_top.toml
+	mv $(BUILD)/sce_top/sce_top.toml signoff/sce_top.toml
 
 check-floorplan-top: place-top
 	SCE_BLOCK_VIEWS=place SCE_LEVEL=sce_top SCE_STAGE=place $(OPENROAD) scripts/check_floorplan.tcl

@@ -64,3 +64,11 @@ output_ns = [0.0, 2.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# POWER
+# macro_mw is added to each instance's own power from its Liberty view. Every
+# fakeram view gives 2.55 mW with its clock running at 900 MHz (1.345 pJ a
+# clock edge and 128.9 uW of leakage), so a 256x128 draws the 4 mW of the IR
+# estimate. A 256x32 keeps its Liberty figure, which is above its 1.5 mW.
+[power]
+macro_mw.fakeram_256x128 = 1.45
