@@ -74,8 +74,12 @@ if {$sce_mode eq "flow"} {
 # The arrival at each reset pin only starts the bounded paths below.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock pclk 0 [get_ports presetn]
-# Both resets are asynchronous to every clock. They reach only the reset
-# synchronizers, or in the shift mode the resets through their bypass.
+# Both resets are asynchronous to every clock. They reach the reset
+# synchronizers, or in the shift mode the resets through their bypass. rst_n
+# also gates m_idx_arvalid and m_chain_tvalid. Those two paths need no clock
+# relation. A valid falls when rst_n falls, while the slave is reset by the
+# same pin, and stays 0 when rst_n rises, since its flop is still in reset.
+# The bound of one core period covers them too.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # The synchronizers take any arrival, so only the bound above applies.
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -7,8 +7,11 @@ reads, index records, anchors and records are in :doc:`spec`.
 Top ports
 ---------
 
-Every AXI and APB port is registered at the top's boundary. ``rst_n`` is ARESETn of all three AXI
-interfaces.
+Every AXI and APB port is registered at the top's boundary, and ``m_idx_arvalid`` and
+``m_chain_tvalid`` also pass an AND with ``rst_n`` after their registers. ``rst_n`` is ARESETn of
+all three AXI interfaces. ``m_idx_arvalid`` and ``m_chain_tvalid`` are 0 from the moment ``rst_n``
+falls until the core has left reset. The other outputs follow the synchronized reset and reach
+their reset values by the third rising edge of ``clk`` after ``rst_n`` falls.
 
 =====================  ====  =====  ======  ================================================
 port                   dir   width  clock   meaning
@@ -29,7 +32,7 @@ port                   dir   width  clock   meaning
 ``m_chain_tready``     in    1      clk
 ``m_idx_araddr``       out   40     clk     byte address, 32-byte aligned
 ``m_idx_arid``         out   6      clk     partition (5:4) and lookup tag (3:0)
-``m_idx_arlen``        out   8      clk     1 for a record, 2 x blocks - 1 for the rest
+``m_idx_arlen``        out   8      clk     1 for a record, 2 x blocks - 1 for a rest burst
 ``m_idx_arsize``       out   3      clk     always 4 (16 bytes)
 ``m_idx_arburst``      out   2      clk     always 1 (INCR)
 ``m_idx_arvalid``      out   1      clk
@@ -64,7 +67,9 @@ ignored. A read of length 0 is the header alone. The length alone decides where 
 so ``s_read_tlast`` and ``s_read_tkeep`` are not checked.
 
 ``s_read_tready`` is 0 while the core is in reset, during a cache sweep, and while the staging ring
-or its table of 8 reads has no room for the next word or header. A read longer than 16,384 bases
+or its table of 8 reads has no room for the next word or header and the intake already holds two
+beats waiting for that room. A header accepted while the table is full waits in the intake and
+keeps the configuration in force when it was accepted. A read longer than 16,384 bases
 takes no room in the ring or the table, and its beats are accepted at one a cycle and dropped. Its
 header still waits behind any earlier beat that waits for room, and while the end-of-read record of
 an earlier too-long read waits to be sent.
@@ -82,7 +87,8 @@ Index port
 
 One access is open at most per ARID. The top issues a record read (ARLEN 1) only for a lookup that
 missed the cache or hit a bucket with *n* > 0. Where *n* > 6, the rest of the list is read on the
-same ARID after the record's last beat. ``m_idx_rready`` is 1 whenever the core is out of reset. R
+same ARID after the record's last beat. No burst crosses a 4 KB boundary. A rest list that crosses
+one is read in two bursts on that ARID, the second after the first one's last beat. ``m_idx_rready`` is 1 whenever the core is out of reset. R
 beats that arrive during the sweep after a core reset are accepted and dropped. Otherwise every R beat
 must belong to an access whose AR has been accepted. A beat with RRESP of 2 or 3 ends the lookup with
 status error, and the record is not cached. Beats after an error beat on the same access are dropped.

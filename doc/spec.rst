@@ -228,8 +228,10 @@ registers         APB slave in ``pclk``, handshakes to ``clk``, counters
 
 The ARID is the partition number (bits 5:4) and the lookup tag (bits 3:0), so the 64-entry table
 needs no allocation and at most one access is open per ID. The record is one burst of two beats
-(ARLEN 1). Where *n* > 6, the rest is a second burst of 2 x ceil((*n* - 6) / 8) beats on the same
-ID, issued after the record's last beat. Rest requests take priority over new record requests, but
+(ARLEN 1). Where *n* > 6, the rest of 2 x ceil((*n* - 6) / 8) beats follows on the same ID after
+the record's last beat. No burst crosses a 4 KB boundary, so a rest list that crosses one is read in
+two bursts, the blocks up to the boundary and then, after their last beat, the blocks from the next
+page. Rest requests take priority over new record requests, but
 up to six record requests picked earlier can still reach the AR channel ahead of a rest request.
 
 The protocol of lookups, fills and result return was model-checked in Murphi before its RTL was
@@ -495,7 +497,7 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``9b7d787``. Every later change is to the flow, the constraints, the
-checks or the documents. At that RTL the partition measures 53.1% utilization in a die of
+checks or the documents, apart from the RTL changes in the table below. At that RTL the partition measures 53.1% utilization in a die of
 222.048 x 167.400 um (run P4) and the top 52.2% in a die of 531.360 x 355.320 um (run T3), both
 measured on the placed databases by ``make targets-part`` and ``make targets-top``. A change to the
 RTL after the freeze needs its reason from a report and a new run of both levels.
@@ -514,3 +516,23 @@ Changes after the freeze:
        300 of the netlist with no partner (run without a ``[[retimed]]`` entry on P10's netlist).
        The packed select unit was proved equal to the old one by Yosys's ``equiv_induct`` (1,638
        points proven, the clock gate modelled as an AND), so the change does not alter behaviour.
+   * - Each entry of the read intake's two-entry queue also holds the per-read configuration
+       (k, w, ``MAX_DIST``, ``BAND``, ``MAX_SKIP``, ``GAP_SCALE``, ``MIN_SCORE``) as its beat is
+       accepted, and the staging table takes the configuration from the queue with the header.
+     - A header accepted while the staging table was full waited in the intake and took the
+       configuration in force when it left the queue, so a ``SEED``, ``CHAIN0`` or ``CHAIN1``
+       write completed in the meantime changed a read accepted before it (Data flow, step 1).
+       The top bench's run ``held_header`` fails on the earlier RTL and passes on this one.
+   * - The fetch unit reads a rest list that crosses a 4 KB boundary as two bursts on the same
+       ARID, the blocks up to the boundary and then, after their last beat, the blocks from the
+       next page.
+     - A rest list may start at any 32-byte block, and a list that starts in one of the last three
+       blocks of a page was read as one burst across the boundary, which the AMBA AXI and ACE
+       Protocol Specification forbids (A3.4.1). The workload and far_links cases each hold such a
+       list. The bench now checks every AR against the boundary, and its run ``rest_pages`` reads
+       lists from each crossing offset.
+   * - ``m_idx_arvalid`` and ``m_chain_tvalid`` are their registers ANDed with the ``rst_n`` pin.
+     - The registers clear only at the third rising edge of ``clk`` after ``rst_n`` falls, behind
+       the reset synchronizer, so a waiting AR or record beat stayed valid during ARESETn, which
+       AXI4 (A3.1.2) and AXI4-Stream forbid. The top bench's run ``reset_valid`` fails on the
+       earlier RTL and passes on this one.

@@ -165,12 +165,25 @@ bank_pairs        Six reads of 1,200 bases with ``BUCKET_BITS`` 12, so that the 
                   cache row differ only in bit 0. Even buckets are empty, and odd buckets hold one
                   position on their read's diagonal. At least 50 lookups of an odd bucket follow
                   a lookup of its even partner (the generator checks the count).
+rest_pages        Seven reads whose first minimizer's rest list starts at blocks 0x2000007F,
+                  0x2000017E, 0x2000027D, 0x2000037F, 0x2000047E, 0x2000057C (ends at a page
+                  boundary) and 0xFFFFFFFF, with ``TABLE_BASE`` 0. The hit on the read's diagonal
+                  is the list's last position. At least one list must be read in two bursts.
+held_header       The chain stream is held until the staging table is full and a header is
+                  accepted behind it. ``SEED``, ``CHAIN0`` and ``CHAIN1`` are then written, and the
+                  held read's records must follow the configuration in force at its acceptance.
+reset_valid       With both readies held at 0 until ``m_idx_arvalid`` and ``m_chain_tvalid``
+                  are 1, ``rst_n`` falls for 30 ns at five phases of ``clk``. Both valids must
+                  be 0 at every edge and every 20 ps between while ``rst_n`` is low. The basic
+                  case then runs to completion.
 ================  ================================================================================
 
-The design's bench holds twelve runs, the most that the sign-off command takes, so ``sparse`` and
-``bank_pairs`` run as a second bench of the same testbench, listed in the top's sign-off
-configuration. The coverage and mutant checks run it, but the bench check does not, and a release
-run does not count it.
+Every run's AR monitor checks that no burst crosses a 4 KB boundary.
+
+The design's bench holds twelve runs, the most that the sign-off command takes, so ``sparse``,
+``bank_pairs``, ``rest_pages``, ``held_header`` and ``reset_valid`` run as a second bench of the
+same testbench, listed in the top's sign-off configuration. The coverage and mutant checks run it,
+but the bench check does not, and a release run does not count it.
 
 Reset cases
 ~~~~~~~~~~~
@@ -248,7 +261,7 @@ An anchor is scored when its read ends normally. Reads that end with *overflow*,
 partition and the final ``ANCHORS`` value at the top. The number of reads equals ``READS``.
 
 For the top statistics, a lookup of a non-empty bucket counts as one record access, and one more
-where n > 6. Hits per minimizer is the anchors over the lookups. The count of index accesses is
+for each burst of its rest list where n > 6 (two where the list crosses a 4 KB boundary). Hits per minimizer is the anchors over the lookups. The count of index accesses is
 what the port carries when no bucket is empty and no record block is in error, as in the workload
 and sparse cases.
 

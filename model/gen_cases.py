@@ -10,6 +10,7 @@ BUCKET_BITS = 24
 TABLE_BASE = 0x8C000000
 REST_BASE = 0x0A000000
 REFERENCE_SPAN = 1 << 30
+HELD = 24
 
 
 # HEX FILES
@@ -529,7 +530,7 @@ def top_regs(*writes):
     return [(0, model.REG_TABLE_BASE, TABLE_BASE)] + list(writes)
 
 
-def build_memory(rng, index):
+def build_memory(rng, index, table_base=TABLE_BASE):
     memory = {}
     rest = REST_BASE
     for b in sorted(index):
@@ -540,13 +541,14 @@ def build_memory(rng, index):
         assert len(positions) == n
         blocks = model.rest_blocks_needed(n)
         padded = positions + [rng.getrandbits(32) for _ in range(6 + 8 * blocks - n)]
-        pointer = rest if blocks else rng.getrandbits(32)
-        memory[TABLE_BASE + b] = (entry.get('error') == 'record',
+        pointer = entry.get('rest', rest) if blocks else rng.getrandbits(32)
+        memory[table_base + b] = (entry.get('error') == 'record',
                                   model.bucket_record(count, pointer, padded))
         for block in range(blocks):
-            memory[rest + block] = (entry.get('error') == block,
-                                    model.rest_block(padded[6 + 8 * block:]))
-        rest += blocks
+            memory[pointer + block] = (entry.get('error') == block,
+                                       model.rest_block(padded[6 + 8 * block:]))
+        if 'rest' not in entry:
+            rest += blocks
     return memory
 
 
@@ -803,6 +805,47 @@ def top_bank_pairs(rng):
             'regs': top_regs((0, model.REG_BUCKET_BITS, bits))}
 
 
+def top_rest_pages(rng):
+    # With TABLE_BASE 0, each read's first minimizer has a bucket whose rest list starts at the
+    # given block, most of them across a 4 KB page. The hit on the read's diagonal is the list's
+    # last position, so it comes in the burst after the page boundary.
+    index = {}
+    config = config_with()
+    reads = []
+    lists = ((0x2000007F, 38), (0x2000017E, 38), (0x2000027D, 38), (0x2000037F, 15),
+             (0x2000047E, 30), (0x2000057C, 38), (0xFFFFFFFF, 20))
+    for pointer, count in lists:
+        bases = random_bases(rng, 300)
+        found = model.minimizers(bases, 15, 10)
+        first = model.bucket(found[0][1], BUCKET_BITS)
+        assert first not in index
+        counts = [rng.randint(0, 3) for _ in found]
+        counts[0] = count
+        place_hits(rng, index, found, len(bases), 15, counts, rng.randrange(2),
+                   [(0, rng.randrange(REFERENCE_SPAN // 2))], true_rate=1.0)
+        positions = index[first]['positions']
+        positions.append(positions.pop(0))
+        index[first]['rest'] = pointer
+        reads.append(bases)
+    return {'index': index, 'reads': reads, 'table_base': 0,
+            'regs': [(0, model.REG_TABLE_BASE, 0)]}
+
+
+def top_held_header(rng):
+    # With the chain stream held, the staging table is full when the header of read HELD is
+    # accepted, and the bench writes the new configuration while that header waits. The reads
+    # are short, so the ring always has room and only the table holds the header back.
+    index = {}
+    old = config_with()
+    new = config_with(k=12, w=6, max_dist=2000, band=200, max_skip=10, gap_scale=20, min_score=0)
+    reads = [ordinary_read(rng, index, 400, old, hits=(1, 3)) for _ in range(HELD + 1)]
+    reads += [ordinary_read(rng, index, 400, new, hits=(1, 3)) for _ in range(3)]
+    writes = [(HELD + 1, model.REG_SEED, 0x060C), (HELD + 1, model.REG_CHAIN0, 200 << 16 | 2000),
+              (HELD + 1, model.REG_CHAIN1, 0 << 16 | 20 << 8 | 10)]
+    configs = [old] * (HELD + 1) + [new] * 3
+    return {'index': index, 'reads': reads, 'regs': top_regs(*writes), 'configs': configs}
+
+
 TOP_CASES = [
     ('workload', top_workload),
     ('basic', top_basic),
@@ -815,6 +858,8 @@ TOP_CASES = [
     ('far_links', top_far_links),
     ('sparse', top_sparse),
     ('bank_pairs', top_bank_pairs),
+    ('rest_pages', top_rest_pages),
+    ('held_header', top_held_header),
 ]
 
 
@@ -825,11 +870,16 @@ def run_top(rng, reads, regs, memory, index):
         registers.update({address: data for before, address, data in regs if before <= number})
         result = model.top_read(read_id, bases, registers, memory)
         sizes = []
+        bursts = 0
         for h in result['lookups']:
-            entry = index.get(model.bucket(h, registers[model.REG_BUCKET_BITS] & 0x1F), {'positions': []})
-            sizes.append(min(entry.get('count', len(entry['positions'])), model.MAX_BUCKET))
+            b = model.bucket(h, registers[model.REG_BUCKET_BITS] & 0x1F)
+            entry = index.get(b, {'positions': []})
+            n = min(entry.get('count', len(entry['positions'])), model.MAX_BUCKET)
+            sizes.append(n)
+            record = memory.get(registers[model.REG_TABLE_BASE] + b, (False, 0))[1]
+            bursts += len(model.rest_bursts(record >> 32 & model.MASK32, n))
         result['rest'] = sum(n > 6 for n in sizes)
-        result['accesses'] = sum(n > 0 for n in sizes) + result['rest']
+        result['accesses'] = sum(n > 0 for n in sizes) + bursts
         results.append((read_id, bases, registers, result))
     return results
 
@@ -905,10 +955,24 @@ def top_checks(name, case, results):
     if name == 'regs':
         for (read_id, bases, registers, result), config in zip(results, case['configs']):
             assert model.register_config(registers) == config
+    if name == 'held_header':
+        for (read_id, bases, registers, result), config in zip(results, case['configs']):
+            assert model.register_config(registers) == config
+        # the held read's records change under the configuration written after its header
+        read_id, bases, registers, result = results[HELD]
+        lookup = lambda h: ('found', case['index'].get(model.bucket(h, BUCKET_BITS), {'positions': []})['positions'][:model.MAX_BUCKET])
+        assert result['chains'] and set(causes) == {0}
+        assert model.map_read(read_id, bases, case['configs'][-1], lookup)['records'] != result['records']
     if name == 'sparse':
         assert set(causes) == {0} and all(result['rest'] == 0 for *rest, result in results)
         lookups = sum(result['minimizers'] for *rest, result in results)
         assert 1.35 < sum(anchors) / lookups < 1.40 and min(anchors) > 900
+    if name == 'rest_pages':
+        # six of the seven lists cross a page boundary, and every read chains
+        splits = [len(model.rest_bursts(entry['rest'], len(entry['positions'])))
+                  for entry in case['index'].values() if 'rest' in entry]
+        assert sorted(splits) == [1] + [2] * 6
+        assert set(causes) == {0} and min(anchors) > 0
     if name == 'bank_pairs':
         # lookups of an odd bucket after a lookup of its even partner
         seen = set()
@@ -943,7 +1007,7 @@ def make_top(root, name, build):
     os.makedirs(folder, exist_ok=True)
     rng = random.Random('top/' + name)
     case = build(rng)
-    memory = build_memory(rng, case['index'])
+    memory = build_memory(rng, case['index'], case.get('table_base', TABLE_BASE))
     results = run_top(rng, case['reads'], case['regs'], memory, case['index'])
     top_checks(name, case, results)
     write_top_index(folder, memory, case['regs'])

@@ -3,6 +3,7 @@ MAX_LENGTH = 16384
 MAX_ANCHORS = 1024
 MAX_BUCKET = 38
 WINDOW = 32
+PAGE_BLOCKS = 128
 
 CAUSE_NORMAL = 0
 CAUSE_OVERFLOW = 1
@@ -115,6 +116,19 @@ def rest_block(positions):
 
 def rest_blocks_needed(n):
     return 0 if n <= 6 else (n - 6 + 7) // 8
+
+
+def rest_bursts(rest, n):
+    # Bursts stay inside one 4 KB page of 128 blocks, so a list across a page boundary takes two.
+    bursts = []
+    block = rest
+    left = rest_blocks_needed(n)
+    while left:
+        length = min(left, PAGE_BLOCKS - block % PAGE_BLOCKS)
+        bursts.append((block, length))
+        block += length
+        left -= length
+    return bursts
 
 
 def memory_lookup(memory, table_base, bucket_bits, h):

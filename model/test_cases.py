@@ -142,8 +142,9 @@ def test_top_case(name):
             lookups += result['minimizers']
             for h in result['lookups']:
                 block = registers[model.REG_TABLE_BASE] + model.bucket(h, registers[model.REG_BUCKET_BITS] & 0x1F)
-                n = min(memory.get(block, (False, 0))[1] & 0xFF, model.MAX_BUCKET)
-                accesses += (n > 0) + (n > 6)
+                record = memory.get(block, (False, 0))[1]
+                n = min(record & 0xFF, model.MAX_BUCKET)
+                accesses += (n > 0) + len(model.rest_bursts(record >> 32 & model.MASK32, n))
 
         params = read_hex(os.path.join(folder, 'params%s.hex' % suffix))
         assert read_hex(os.path.join(folder, 'expect%s.hex' % suffix), 65) == expected_beats(records)

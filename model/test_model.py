@@ -225,6 +225,14 @@ def test_memory_record_and_rest():
     assert model.memory_lookup(memory, 0x1000, 12, 0xABC006) == ('empty', [])
 
 
+def test_rest_bursts():
+    assert model.rest_bursts(0x2000007F, 38) == [(0x2000007F, 1), (0x20000080, 3)]
+    assert model.rest_bursts(0x2000007C, 38) == [(0x2000007C, 4)]
+    assert model.rest_bursts(0x2000017E, 22) == [(0x2000017E, 2)]
+    assert model.rest_bursts(0xFFFFFFFF, 20) == [(0xFFFFFFFF, 1), (0x100000000, 1)]
+    assert model.rest_bursts(0x2000007F, 6) == []
+
+
 def test_too_long_and_clamp():
     registers = dict(model.REGISTER_DEFAULTS)
     result = model.top_read(9, [0] * 16385, registers, {})

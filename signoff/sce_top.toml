@@ -64,7 +64,7 @@ lib = { slow = "build/flow/sce_part/sce_part_slow.lib", typical = "build/flow/sc
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-reason = "both reset pins reach only the reset synchronizers of their domains"
+reason = "both reset pins reach no register but the reset synchronizers of their domains, and rst_n also gates the m_idx_arvalid and m_chain_tvalid output ports"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -84,12 +84,14 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by location after synthesis"
 
 # BENCH RUNS
-# The design's bench holds its limit of twelve runs, so the run at low anchors per access and
-# the run over bucket pairs of one cache row are a second bench of the same testbench.
+# The design's bench holds its limit of twelve runs, so these runs are a second bench of the
+# same testbench: low anchors per access, bucket pairs of one cache row, rest lists across 4 KB
+# pages, a header held while the staging table is full, and valids held through a reset.
 [[extra_bench]]
 top = "sce_top_tb"
 files = ["tb/sce_top_tb.sv"]
-plusargs = ["+test=sparse", "+test=bank_pairs"]
+plusargs = ["+test=sparse", "+test=bank_pairs", "+test=rest_pages", "+test=held_header",
+            "+test=reset_valid"]
 
 # POWER
 # macro_mw is added to each instance's own power from its Liberty view. Every

@@ -16,6 +16,7 @@ module sce_top_tb;
   // last beat is registered.
   localparam int RestAhead   = 9;
   localparam int StallLimit  = 60000;
+  localparam int HeldQuiet   = 3000;    // cycles without a beat taken that show the stream held
   localparam int ApbTimeout  = 400;
   localparam int MaxBucket   = 38;
   localparam int MaxStaged   = 16384;
@@ -205,6 +206,8 @@ module sce_top_tb;
   int           rest_len   [64];
   int           rest_cycle [64];
   int           rest_ahead [64];         // record requests taken since the rest became owed
+  int           rest_more  [64];         // blocks of the list after the owed burst
+  int           page_splits;             // rest lists read in two bursts
   int           open_count;
   int           ar_taken;
   int           r_taken;
@@ -518,17 +521,31 @@ module sce_top_tb;
 
   function automatic void close_access(int id);
     int n;
-    int blocks;
     access_open[id] = 1'b0;
     open_count--;
-    if (!access_record[id] || access_error[id]) return;
+    if (access_error[id]) return;
+    if (!access_record[id]) begin
+      if (rest_more[id] > 0) begin
+        page_splits++;
+        owe_rest(id, access_block[id] + longint'(access_beats[id] / 2), rest_more[id]);
+      end
+      return;
+    end
     n = int'(access_head[id][7:0]);
     if (n > MaxBucket) n = MaxBucket;
     if (n <= 6) return;
-    blocks = (n - 6 + 7) / 8;
+    owe_rest(id, longint'(access_head[id][63:32]), (n - 6 + 7) / 8);
+  endfunction
+
+  // A rest list is owed burst by burst, each ending at the list's end or at a 4 KB page.
+  function automatic void owe_rest(int id, longint unsigned block, int blocks);
+    int burst;
+    burst = 128 - int'(block % 128);
+    if (burst > blocks) burst = blocks;
     rest_owed[id] = 1'b1;
-    rest_block[id] = longint'(access_head[id][63:32]);
-    rest_len[id] = 2 * blocks - 1;
+    rest_block[id] = block;
+    rest_len[id] = 2 * burst - 1;
+    rest_more[id] = blocks - burst;
     rest_cycle[id] = cycle;
     rest_ahead[id] = 0;
   endfunction
@@ -648,6 +665,9 @@ module sce_top_tb;
         if (m_idx_arburst !== 2'd1) fail($sformatf("arburst %0d", m_idx_arburst));
         if (m_idx_araddr[4:0] !== 5'd0)
           fail($sformatf("araddr %h not 32-byte aligned", m_idx_araddr));
+        if (int'(m_idx_araddr[11:0]) + 16 * (int'(m_idx_arlen) + 1) > 4096)
+          fail($sformatf("ID %0d burst of %0d beats at %h crosses a 4 KB boundary", id,
+                         int'(m_idx_arlen) + 1, m_idx_araddr));
         if (access_open[id]) fail($sformatf("AR on ID %0d while its access is open", id));
         if (rest) begin
           if (block != rest_block[id] || int'(m_idx_arlen) != rest_len[id])
@@ -754,6 +774,34 @@ module sce_top_tb;
       end
     end
   endtask
+
+  // VALIDS IN RESET
+  // Sampled at every clk edge and every 20 ps in between while rst_n is low.
+  bit valid_watch;
+  bit valid_reported;                     // one failure is printed for each fall of rst_n
+  real reset_fall_ns;
+
+  task automatic check_valids_low(string moment);
+    if ((m_idx_arvalid !== 1'b0 || m_chain_tvalid !== 1'b0) && !valid_reported) begin
+      fail($sformatf("%s %0.3f ns after rst_n fell: m_idx_arvalid %b m_chain_tvalid %b", moment,
+                     $realtime - reset_fall_ns, m_idx_arvalid, m_chain_tvalid));
+      valid_reported = 1'b1;
+    end
+  endtask
+
+  always @(negedge rst_n) reset_fall_ns = $realtime;
+
+  always @(clk) begin
+    if (valid_watch && !rst_n) check_valids_low(clk ? "rising edge" : "falling edge");
+  end
+
+  initial begin
+    forever begin
+      wait (valid_watch && !rst_n);
+      #0.02;
+      if (valid_watch && !rst_n) check_valids_low("between edges");
+    end
+  end
 
   // CORE CYCLE
   task automatic discard_traffic();
@@ -1207,6 +1255,98 @@ module sce_top_tb;
     finish_reads();
   endtask
 
+  task automatic run_rest_pages();
+    run_plain();
+    if (page_splits == 0) fail("no rest list was read in two bursts across a 4 KB page");
+  endtask
+
+  // The chain stream is held until the staging table is full. The header of the read before
+  // the case's register writes is then accepted, and the writes are made while it waits. The
+  // case's reads are short, so that the ring has room and only the table holds a header back.
+  task automatic run_held_header();
+    int held;
+    int taken;
+
+    held = -1;
+    for (int i = 0; i < regs_count; i++)
+      if (int'(regs_mem[i][47:40]) > 0 && held < 0) held = int'(regs_mem[i][47:40]) - 1;
+    if (held < 1 || held + 1 >= header_beat.size()) begin
+      fail("the case has no register write between two of its reads");
+      return;
+    end
+
+    stream_gap_percent = 0;
+    chain_ready_percent = 0;
+    start_engine();
+
+    // up to the last beat of the held read, until the stream stops
+    stream_enable = 1'b1;
+    stream_limit = header_beat[held + 1];
+    do begin
+      taken = stream_index;
+      repeat (HeldQuiet) @(posedge clk);
+    end while (stream_index != taken && stream_index < stream_limit);
+    if (stream_index <= header_beat[held] || stream_index >= stream_limit) begin
+      fail($sformatf("the stream stopped at beat %0d, the header of read %0d is beat %0d and the next header %0d",
+                     stream_index, held, header_beat[held], stream_limit));
+      return;
+    end
+    $display("header of read %0d accepted, stream held at beat %0d from cycle %0d", held,
+             stream_index, cycle - HeldQuiet);
+
+    apply_writes(held + 1);
+    chain_ready_percent = 100;
+    stream_limit = read_beats;
+    finish_reads();
+  endtask
+
+  // Each round holds both readies low until both valids are 1, then drops rst_n at its own
+  // phase of clk for three pclk periods. The valids are watched while rst_n is low.
+  task automatic run_reset_valid();
+    real phases [5] = '{0.0, 0.2, 0.45, 0.7, 0.9};
+    int since;
+
+    start_engine();
+    foreach (phases[round]) begin
+      ar_ready_percent = 0;
+      chain_ready_percent = 0;
+      stream_enable = 1'b1;
+      stream_limit = read_beats;
+      since = cycle;
+      while (!(m_idx_arvalid && m_chain_tvalid) && cycle - since < SweepCycles + 3000)
+        @(posedge clk);
+      if (!(m_idx_arvalid && m_chain_tvalid)) begin
+        fail($sformatf("round %0d: m_idx_arvalid %b and m_chain_tvalid %b after %0d cycles", round,
+                       m_idx_arvalid, m_chain_tvalid, cycle - since));
+        return;
+      end
+
+      // each reset brings its own stale R beats
+      if (stale_taken != stale_ids.size())
+        fail($sformatf("round %0d: %0d of %0d stale R beats taken", round, stale_taken,
+                       stale_ids.size()));
+      stale_taken = 0;
+
+      @(posedge clk);
+      #(phases[round] * period_ns);
+      valid_reported = 1'b0;
+      valid_watch = 1'b1;
+      core_reset_hold = 1'b1;
+      rst_n = 1'b0;
+      #30;
+      core_reset_hold = 1'b0;
+      wait (!core_low);
+      valid_watch = 1'b0;
+      load_stream("");
+    end
+
+    // the engine works after the last reset
+    ar_ready_percent = 60;
+    chain_ready_percent = 70;
+    stream_limit = read_beats;
+    finish_reads();
+  endtask
+
   // TEST SEQUENCE
   initial begin
     int unsigned seed;
@@ -1241,6 +1381,7 @@ module sce_top_tb;
     stale_taken = 0;
     ar_taken = 0;
     r_taken = 0;
+    page_splits = 0;
     discard_traffic();
     stale_ids.delete();
 
@@ -1253,6 +1394,9 @@ module sce_top_tb;
       "regs": run_regs();
       "reset_core": run_reset_core();
       "reset_apb": run_reset_apb();
+      "rest_pages": run_rest_pages();
+      "held_header": run_held_header();
+      "reset_valid": run_reset_valid();
       "backpressure": begin
         chain_stretches = 1'b1;
         chain_ready_percent = 50;

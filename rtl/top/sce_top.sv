@@ -174,6 +174,8 @@ module sce_top (
   logic         header_load;
   logic [31:0]  header_id;
   logic [14:0]  header_length;
+  logic [64:0]  read_config;
+  logic [64:0]  header_config;
   logic [8:0]   alloc_word;
   logic         word_write;
   logic [8:0]   word_address;
@@ -186,12 +188,14 @@ module sce_top (
 
   // tready stays low from the cycle that starts a sweep until the sweep ends.
   assign intake_run = startup_done && !sweep_busy && !sweep_start && !sweep_starting;
+  assign read_config = {cfg_min_score, cfg_gap_scale, cfg_max_skip, cfg_band, cfg_max_dist, cfg_w, cfg_k};
 
   sce_top_intake u_intake (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
     .run          (intake_run),
+    .read_config  (read_config),
     .s_read_tdata (s_read_tdata),
     .s_read_tvalid(s_read_tvalid),
     .s_read_tready(s_read_tready),
@@ -200,6 +204,7 @@ module sce_top (
     .header_load  (header_load),
     .header_id    (header_id),
     .header_length(header_length),
+    .header_config(header_config),
     .alloc_word   (alloc_word),
     .word_write   (word_write),
     .word_address (word_address),
@@ -235,13 +240,13 @@ module sce_top (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .test_mode     (test_mode),
-    .cfg_k         (cfg_k),
-    .cfg_w         (cfg_w),
-    .cfg_max_dist  (cfg_max_dist),
-    .cfg_band      (cfg_band),
-    .cfg_max_skip  (cfg_max_skip),
-    .cfg_gap_scale (cfg_gap_scale),
-    .cfg_min_score (cfg_min_score),
+    .cfg_k         (header_config[4:0]),
+    .cfg_w         (header_config[9:5]),
+    .cfg_max_dist  (header_config[25:10]),
+    .cfg_band      (header_config[35:26]),
+    .cfg_max_skip  (header_config[41:36]),
+    .cfg_gap_scale (header_config[49:42]),
+    .cfg_min_score (header_config[64:50]),
     .header_load   (header_load),
     .header_id     (header_id),
     .header_length (header_length),
@@ -318,6 +323,7 @@ module sce_top (
   logic [3:0]   chn_credit;
   logic         read_sent;
   logic         merge_quiet;
+  logic         chain_valid;
 
   sce_top_merge u_merge (
     .clk           (clk),
@@ -332,7 +338,7 @@ module sce_top (
     .long_taken    (long_taken),
     .m_chain_tdata (m_chain_tdata),
     .m_chain_tlast (m_chain_tlast),
-    .m_chain_tvalid(m_chain_tvalid),
+    .m_chain_tvalid(chain_valid),
     .m_chain_tready(m_chain_tready),
     .read_sent     (read_sent),
     .quiet         (merge_quiet)
@@ -365,6 +371,7 @@ module sce_top (
   logic [3:0]   lkr_last;
   logic [7:0]   lkr_status;
   logic         lookup_idle;
+  logic         index_valid;
 
   logic [3:0]   part_lkq_valid;
   logic [15:0]  part_lkq_tag;
@@ -396,7 +403,7 @@ module sce_top (
     .m_idx_arlen  (m_idx_arlen),
     .m_idx_arsize (m_idx_arsize),
     .m_idx_arburst(m_idx_arburst),
-    .m_idx_arvalid(m_idx_arvalid),
+    .m_idx_arvalid(index_valid),
     .m_idx_arready(m_idx_arready),
     .m_idx_rdata  (m_idx_rdata),
     .m_idx_rid    (m_idx_rid),
@@ -410,6 +417,12 @@ module sce_top (
     .sweep_busy   (sweep_busy),
     .idle         (lookup_idle)
   );
+
+  // AXI VALIDS
+  // Both valids fall with rst_n itself, since their flops clear only at the
+  // third edge, when the synchronized reset has reached them.
+  assign m_idx_arvalid = index_valid && rst_n;
+  assign m_chain_tvalid = chain_valid && rst_n;
 
   // PARTITION BOUNDARY
   // The partitions' pins are up to about 200 um away, so every lookup signal

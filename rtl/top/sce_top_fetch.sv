@@ -44,6 +44,7 @@ module sce_top_fetch (
   logic [63:0] entry_open;      // lookup fetching from the index
   logic [63:0] entry_request;   // AR request waiting for the pick
   logic [63:0] entry_rest;      // in the rest-of-list access
+  logic [63:0] entry_page;      // rest continued after a 4 KB boundary
   logic [63:0] entry_second;    // record beat 0 taken
   logic [63:0] entry_drain;     // errored access still returning beats
   logic [5:0]  entry_left [64]; // positions not yet forwarded
@@ -107,6 +108,9 @@ module sce_top_fetch (
       end else begin
         rest_request = 1'b1;
       end
+    end else if (beat_last && left > 6'd4) begin
+      load_left = 1'b1;
+      rest_request = 1'b1;
     end else begin
       load_left = 1'b1;
       result_last = beat_last;
@@ -237,15 +241,19 @@ module sce_top_fetch (
   // AR ADDRESS
   // The record address TABLE_BASE + bucket is added in 8-bit slices, one stage each, because a
   // wider ripple add does not fit a cycle. The last slice is added into the AR register. A rest
-  // address adds nothing.
+  // address adds nothing, or one page where the list goes on past a 4 KB boundary.
   logic        stage_valid [4];
   logic [5:0]  stage_id [4];
   logic        stage_rest [4];
   logic [1:0]  stage_extra_blocks [4];
   logic [31:0] stage_address [4];     // slices below the stage hold the sum
   logic        stage_carry [4];     // none into the first slice
+  logic        stage_page;          // rest from the next 4 KB page
   logic [5:0]  pick_count;
   logic [2:0]  rest_blocks;
+  logic [2:0]  page_end;
+  logic        page_cross;
+  logic [1:0]  burst_extra_blocks;
   logic [8:0]  high_sum;
 
   // 2 x ceil((n - 6) / 8) beats for n of 7 to 38
@@ -267,18 +275,35 @@ module sce_top_fetch (
       stage_rest[0] <= pick_rest;
       stage_extra_blocks[0] <= pick_rest ? 2'(rest_blocks - 3'd1) : 2'd0;
       stage_address[0] <= pick_rest ? entry_rest_pointer[pick_id] : {8'd0, entry_bucket[pick_id]};
+      stage_page <= pick_rest && entry_page[pick_id];
     end
   end
+
+  // Page split
+  // A rest list of up to four blocks crosses a 4 KB page only from one of the page's last three
+  // blocks. It is then read as the blocks up to the boundary and, after their last beat, the
+  // blocks from the next page, whose address the first slice adds.
+  assign page_end = {1'b0, stage_extra_blocks[0]} + {1'b0, stage_address[0][1:0]};
+  assign page_cross = stage_rest[0] && &stage_address[0][6:2] && page_end[2];
+  assign burst_extra_blocks = !page_cross ? stage_extra_blocks[0]
+                              : stage_page ? page_end[1:0] : ~stage_address[0][1:0];
 
   // Slice stages
   for (genvar slice = 0; slice < 3; slice++) begin : g_slice
     logic [7:0] base;
+    logic [7:0] operand;
     logic       carry;
     logic [8:0] sum;
 
-    assign base = stage_rest[slice] ? 8'd0 : table_base[8*slice +: 8];
+    if (slice == 0) begin : g_page
+      assign base = stage_rest[0] ? {stage_page, 7'd0} : table_base[7:0];
+      assign operand = stage_page ? {stage_address[0][7], 7'd0} : stage_address[0][7:0];
+    end else begin : g_plain
+      assign base = stage_rest[slice] ? 8'd0 : table_base[8*slice +: 8];
+      assign operand = stage_address[slice][8*slice +: 8];
+    end
     assign carry = slice == 0 ? 1'b0 : stage_carry[slice];
-    assign sum = {1'b0, base} + {1'b0, stage_address[slice][8*slice +: 8]} + {8'd0, carry};
+    assign sum = {1'b0, base} + {1'b0, operand} + {8'd0, carry};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -292,7 +317,7 @@ module sce_top_fetch (
       if (request_ready) begin
         stage_id[slice + 1] <= stage_id[slice];
         stage_rest[slice + 1] <= stage_rest[slice];
-        stage_extra_blocks[slice + 1] <= stage_extra_blocks[slice];
+        stage_extra_blocks[slice + 1] <= slice == 0 ? burst_extra_blocks : stage_extra_blocks[slice];
         stage_address[slice + 1] <= stage_address[slice];
         stage_address[slice + 1][8*slice +: 8] <= sum[7:0];
         stage_carry[slice + 1] <= sum[8];
@@ -328,6 +353,7 @@ module sce_top_fetch (
         entry_open[id] <= 1'b0;
         entry_request[id] <= 1'b0;
         entry_rest[id] <= 1'b0;
+        entry_page[id] <= 1'b0;
         entry_second[id] <= 1'b0;
         entry_drain[id] <= 1'b0;
       end else begin
@@ -335,6 +361,7 @@ module sce_top_fetch (
           entry_open[id] <= 1'b1;
           entry_request[id] <= 1'b1;
           entry_rest[id] <= 1'b0;
+          entry_page[id] <= 1'b0;
           entry_second[id] <= 1'b0;
         end else if (beat_here) begin
           if (close) begin
@@ -343,6 +370,7 @@ module sce_top_fetch (
           if (rest_request) begin
             entry_request[id] <= 1'b1;
             entry_rest[id] <= 1'b1;
+            entry_page[id] <= entry_rest[id];
           end
           if (load_header) begin
             entry_second[id] <= 1'b1;

@@ -4,6 +4,7 @@ module sce_top_intake (
   input  logic         rst_n,
   input  logic         test_mode,
   input  logic         run,              // tready may rise next cycle
+  input  logic [64:0]  read_config,      // per-read configuration in force
 
   // STREAM
   input  logic [63:0]  s_read_tdata,
@@ -16,6 +17,7 @@ module sce_top_intake (
   output logic         header_load,
   output logic [31:0]  header_id,
   output logic [14:0]  header_length,
+  output logic [64:0]  header_config,
   output logic [8:0]   alloc_word,
   output logic         word_write,
   output logic [8:0]   word_address,
@@ -35,7 +37,8 @@ module sce_top_intake (
   // BOUNDARY QUEUE
   // Two entries behind a registered tready sustain a beat a cycle. The length
   // checks are made as a beat is written, so that they are flops when the
-  // beat is taken.
+  // beat is taken. Each entry also takes the configuration in force, since a
+  // header may wait here after its acceptance until the table has room.
   logic        accept;
   logic        pop;
   logic        write_pointer;
@@ -45,6 +48,7 @@ module sce_top_intake (
   logic        head_valid;
   logic [63:0] head_data;
   logic [63:0] entry_data [2];
+  logic [64:0] entry_config [2];
   logic [1:0]  entry_too_long;
   logic [1:0]  entry_empty;
   logic        too_long;
@@ -76,6 +80,7 @@ module sce_top_intake (
   for (genvar index = 0; index < 2; index++) begin : g_entry
     logic        entry_clk;
     logic [63:0] data;
+    logic [64:0] data_config;
     logic        data_too_long;
     logic        data_empty;
 
@@ -88,11 +93,13 @@ module sce_top_intake (
 
     always_ff @(posedge entry_clk) begin
       data <= s_read_tdata;
+      data_config <= read_config;
       data_too_long <= input_length > MAX_STAGED;
       data_empty <= input_length[14:0] == 15'd0;
     end
 
     assign entry_data[index] = data;
+    assign entry_config[index] = data_config;
     assign entry_too_long[index] = data_too_long;
     assign entry_empty[index] = data_empty;
   end
@@ -177,6 +184,7 @@ module sce_top_intake (
   assign header_load = header_pop && !too_long;
   assign header_id = head_data[31:0];
   assign header_length = head_data[46:32];
+  assign header_config = entry_config[read_pointer];
   assign alloc_word = alloc_pointer[8:0];
 
   assign word_write = base_pop && ((lane == 2'd3) || last_beat);

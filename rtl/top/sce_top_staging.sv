@@ -107,7 +107,6 @@ module sce_top_staging (
 
   // TABLE ENTRIES
   // An entry holds both header beats as sent on seq_ and the first ring word.
-  // The configuration is taken here, when the header is accepted.
   logic [56:0] new_header0;
   logic [54:0] new_header1;
   logic [56:0] entry_header0 [8];
