@@ -536,3 +536,10 @@ Changes after the freeze:
        the reset synchronizer, so a waiting AR or record beat stayed valid during ARESETn, which
        AXI4 (A3.1.2) and AXI4-Stream forbid. The top bench's run ``reset_valid`` fails on the
        earlier RTL and passes on this one.
+   * - The run merge takes ``LANES`` from the partition. At 8 lanes it reads eleven run heads a
+       cycle for three cycles, so it gives one anchor every four cycles. At 4 lanes its logic is
+       unchanged, and the synthesized 4-lane netlist is the same file as before.
+     - At 8 lanes the merge gave one anchor every eight cycles, so chaining waited at every
+       4-cycle slot and scored at half the rate of Data flow, step 6. The partition bench's run
+       ``anchor_rate`` at 8 lanes (``make bench-part-8-lanes``) fails on the earlier RTL with
+       7.98 cycles an anchor inside a read and passes on this one with 4.00.

@@ -101,7 +101,16 @@ full              Two reads of exactly 1,024 anchors, an ordinary read between t
                   1,025 anchors and an ordinary read. The testbench answers oldest first and sends
                   the final beat of every lookup with positions 8 to 31 cycles after its last
                   position beat, then runs the case again with random answers.
+anchor_rate       The long_chain case with lookups answered after 10 to 40 cycles and
+                  ``chn_credit`` returned at once. Inside a read, every gap between two
+                  ``sts_anchor`` pulses must be exactly one slot (32/``LANES`` cycles).
 ================  ================================================================================
+
+The design's bench holds twelve runs, so ``anchor_rate`` runs as a second bench of the same
+testbench, listed in the partition's sign-off configuration. The sign-off runs the partition as
+built, at 4 lanes. ``make bench-part-8-lanes`` builds the same testbench at 8 lanes with Verilator
+(``SCE_PART_LANES``) and runs ``anchor_rate``, which must give one anchor every 4 cycles. CI runs
+it.
 
 Top cases
 ~~~~~~~~~

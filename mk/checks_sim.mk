@@ -31,3 +31,18 @@ reset-x-part:
 
 reset-x-top:
 	tb/reset_x/run.sh sce_top $(CHECKS_SIM)/reset_x_top $(RTL_OVERRIDE)
+
+# PARTITION AT 8 LANES
+# The sign-off bench runs the partition as built (4 lanes). This build of the
+# same bench at 8 lanes checks that a read scores one anchor every 4 cycles.
+.PHONY: bench-part-8-lanes
+bench-part-8-lanes:
+	rm -rf $(CHECKS_SIM)/lanes8 && mkdir -p $(CHECKS_SIM)/lanes8
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  +define+SCE_PART_LANES=8 --top-module sce_part_tb --Mdir $(CHECKS_SIM)/lanes8/obj \
+	  $$(python3 -c "import json; print(' '.join(json.load(open('designs/sce_part.json'))['files']))") \
+	  rtl/macros/*.sv tb/cells/ICGx2_ASAP7_75t_L.sv tb/sce_part_tb.sv > $(CHECKS_SIM)/lanes8/build.log 2>&1 \
+	  || { tail -n 20 $(CHECKS_SIM)/lanes8/build.log; exit 1; }
+	timeout 600 $(CHECKS_SIM)/lanes8/obj/Vsce_part_tb +test=anchor_rate +period_ns=1.111 \
+	  > $(CHECKS_SIM)/lanes8/run.log 2>&1; tail -n 3 $(CHECKS_SIM)/lanes8/run.log
+	grep -q "^BENCH PASS" $(CHECKS_SIM)/lanes8/run.log

@@ -65,6 +65,14 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# BENCH RUNS
+# The design's bench holds its limit of twelve runs, so the anchor-rate run is
+# a second bench of the same testbench. make bench-part-8-lanes runs it at 8 lanes.
+[[extra_bench]]
+top = "sce_part_tb"
+files = ["tb/sce_part_tb.sv"]
+plusargs = ["+test=anchor_rate"]
+
 # POWER
 # macro_mw is added to each instance's own power from its Liberty view. Every
 # fakeram view gives 2.55 mW with its clock running at 900 MHz (1.345 pJ a

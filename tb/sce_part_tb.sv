@@ -18,6 +18,15 @@ module sce_part_tb;
   localparam int AnswerOldest = 1;
   localparam int AnswerNewest = 2;
   localparam int AnswerPairs  = 3;
+  localparam int AnswerSpread = 4;
+
+  // The sign-off bench runs the partition as built. SCE_PART_LANES builds it at another lane count.
+`ifdef SCE_PART_LANES
+  localparam int Lanes = `SCE_PART_LANES;
+`else
+  localparam int Lanes = 4;
+`endif
+  localparam int Slot = 32 / Lanes;
 
   // DUT PORTS
   logic          clk = 1'b0;
@@ -45,7 +54,13 @@ module sce_part_tb;
   logic          sts_anchor;
   logic [3:0]    scan_out;
 
+`ifdef SCE_PART_LANES
+  sce_part #(
+    .LANES(Lanes)
+  ) dut (
+`else
   sce_part dut (
+`endif
     .clk       (clk),
     .rst_n     (rst_n),
     .seq_valid (seq_valid),
@@ -148,6 +163,10 @@ module sce_part_tb;
   int           anchors_scored;
   int           positions_returned;
   int           last_progress;
+  int           last_anchor_cycle;
+  int           slot_gaps;
+  int           slot_cycles;
+  int           long_gaps;
 
   // RANDOM NUMBERS
   function automatic int unsigned random_word();
@@ -192,6 +211,7 @@ module sce_part_tb;
     folder = test_name;
     if (!file_exists({"tests/cases/part/", folder, "/seq.hex"})
         && (folder == "reset" || folder == "backpressure")) folder = "basic";
+    if (folder == "anchor_rate") folder = "long_chain";
     case_dir = {"tests/cases/part/", folder};
     if (!file_exists({case_dir, "/seq.hex"})) begin
       $display("BENCH FAIL no case files in %s", case_dir);
@@ -354,6 +374,7 @@ module sce_part_tb;
     case (answer_mode)
       AnswerOldest, AnswerPairs: return 1 + random_below(8);
       AnswerNewest: return 1;
+      AnswerSpread: return 10 + random_below(31);
       default: begin
         draw = random_below(100);
         if (draw < 70) return 1 + random_below(20);
@@ -550,7 +571,21 @@ module sce_part_tb;
       last_beat_cycle = cycle;
     end
 
-    if (sts_anchor) anchors_scored++;
+    if (sts_anchor) begin
+      if (anchors_scored > 0) begin
+        if (cycle - last_anchor_cycle < Slot)
+          fail($sformatf("sts_anchor %0d cycles after the last, the slot is %0d", cycle - last_anchor_cycle,
+                         Slot));
+        else if (cycle - last_anchor_cycle <= 4 * Slot) begin
+          slot_gaps++;
+          slot_cycles += cycle - last_anchor_cycle;
+        end else begin
+          long_gaps++;
+        end
+      end
+      anchors_scored++;
+      last_anchor_cycle = cycle;
+    end
 
     if (sts_idle)
       foreach (tag_busy[t])
@@ -641,6 +676,9 @@ module sce_part_tb;
     expect_index = 0;
     lookup_index = 0;
     anchors_scored = 0;
+    slot_gaps = 0;
+    slot_cycles = 0;
+    long_gaps = 0;
     positions_returned = 0;
     chn_hold_until = 0;
     chn_open_until = 0;
@@ -755,6 +793,19 @@ module sce_part_tb;
         run_pass(AnswerOldest, 1'b0);
         late_final = 1'b0;
         run_pass(AnswerRandom, 1'b0);
+      end
+      // Inside a read the anchors are scored one a slot, with records drained at once.
+      "anchor_rate": begin
+        seq_gap_percent = 0;
+        chn_pop_percent = 100;
+        run_pass(AnswerSpread, 1'b0);
+        $display("%0d lanes: %0d gaps inside reads in %0d cycles, %0d longer gaps", Lanes, slot_gaps,
+                 slot_cycles, long_gaps);
+        if (slot_cycles != slot_gaps * Slot)
+          fail($sformatf("%0d cycles for %0d anchor gaps inside reads, the slot is %0d cycles", slot_cycles,
+                         slot_gaps, Slot));
+        if (long_gaps >= param_reads)
+          fail($sformatf("%0d gaps longer than %0d cycles in %0d reads", long_gaps, 4 * Slot, param_reads));
       end
       "reset": begin
         run_pass(AnswerRandom, 1'b1);

@@ -344,7 +344,9 @@ module sce_part #(
   logic [45:0] an_anchor;
   logic [9:0]  an_slot;
 
-  sce_part_merge u_merge (
+  sce_part_merge #(
+    .LANES(LANES)
+  ) u_merge (
     .clk          (clk),
     .rst_n        (reset_n),
     .test_mode    (test_mode),

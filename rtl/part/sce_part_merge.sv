@@ -1,5 +1,7 @@
 // Read descriptor and run merge of a closed half, by a sequential scan of the run heads.
-module sce_part_merge (
+module sce_part_merge #(
+  parameter int LANES = 4           // 8 halves the scan to keep one anchor a 4-cycle slot
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_mode,
@@ -48,6 +50,10 @@ module sce_part_merge (
   localparam logic [1:0] IDLE  = 2'd0;
   localparam logic [1:0] LOAD  = 2'd1;
   localparam logic [1:0] MERGE = 2'd2;
+
+  localparam int GROUPS = LANES == 8 ? 3 : 7;   // first-stage cycles of a scan
+  localparam int PAIRS = LANES == 8 ? 6 : 3;
+  localparam int FOLD = PAIRS - 3;              // first pair that the second stage reads
 
   typedef struct packed {
     logic        valid;
@@ -212,7 +218,7 @@ module sce_part_merge (
   logic       choose;
   head_t      lane [5];
   head_t      refill;
-  head_t      pair [3];
+  head_t      pair [PAIRS];
   head_t      best;
   head_t      pairs_first;
   head_t      best_first;
@@ -224,7 +230,7 @@ module sce_part_merge (
   always_comb begin
     for (int position = 0; position < 5; position++) begin
       lane[position] = '0;
-      for (int group = 0; group < 7; group++) begin
+      for (int group = 0; group < GROUPS; group++) begin
         if (group * 5 + position < 32) begin
           lane[position] = lane[position] | gated(stored[group * 5 + position], scanning && scan_select[group]);
         end
@@ -243,9 +249,33 @@ module sce_part_merge (
   end
 
   // second stage
-  assign pairs_first = first_of(pair[0], pair[1]);
-  assign best_first = first_of(best, pair[2]);
+  assign pairs_first = first_of(pair[FOLD], pair[FOLD + 1]);
+  assign best_first = first_of(best, pair[FOLD + 2]);
   assign folded = first_of(best_first, pairs_first);
+
+  // At 8 lanes the lanes read heads 0 to 14 and the columns heads 15 to 31, eleven a cycle, and
+  // the first stage folds them with the refill into pairs 3 to 5. The scan and the refill then
+  // both end in the third cycle, so a winner follows every four.
+  if (LANES == 8) begin : g_upper
+    head_t column [6];
+
+    always_comb begin
+      for (int position = 0; position < 6; position++) begin
+        column[position] = '0;
+        for (int group = 0; group < GROUPS; group++) begin
+          if (15 + group * 6 + position < 32) begin
+            column[position] = column[position] | gated(stored[15 + group * 6 + position], scanning && scan_select[group]);
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      pair[FOLD] <= first_of(first_of(lane[0], lane[1]), first_of(column[0], column[1]));
+      pair[FOLD + 1] <= first_of(first_of(lane[2], lane[3]), first_of(column[2], column[3]));
+      pair[FOLD + 2] <= first_of(first_of(lane[4], refill), first_of(column[4], column[5]));
+    end
+  end
 
   // The next winner is taken once the last one has been accepted, the scan has left the
   // second stage and the refill of the last winner's run has passed the first.
@@ -312,7 +342,7 @@ module sce_part_merge (
       scan_done <= 1'b0;
     end else begin
       scan_select <= scan_select << 1;
-      scan_tail <= scan_select[6];
+      scan_tail <= scan_select[GROUPS - 1];
       scan_done <= scan_done || scan_tail;
     end
     if (state != MERGE) begin
