@@ -50,8 +50,8 @@ mutate() {
   copy=$build/${module}_mutant.sv
   [ -f "$file" ] || return 1
   patch --silent -o - "$file" "$folder/mutation.patch" > "$copy" 2> "$build/patch.log" || return 1
-  sed -i "s/^module $module (/module ${module}_mutant (/" "$copy"
-  grep -q "^module ${module}_mutant (" "$copy" || return 1
+  sed -i "s/^module $module\([ (#]\)/module ${module}_mutant\1/" "$copy"
+  grep -q "^module ${module}_mutant[ (#]" "$copy" || return 1
   if [ -n "$self_test" ]; then
     sed -i "$self_test" "$copy"
     grep -q "update_index <= 5'd1;" "$copy" || return 1
