@@ -160,6 +160,18 @@ R9     top, SLVT clock             FF hold, GRT (n)  +221.5    0.0        +7.8  
 R9     top, SLVT clock             detailed route    --        --         --      --        0           --
 R9     top, SLVT clock             ECO (s)           -26.6     --         +7.8    --        0           --
 R9     top, SLVT clock             final (h)         -41.9     -0.072     +31.7   --        0           63,893 (i)
+R10    partition, new RTL (u)      clock tree (c)    +49.1     0.0        +8.6    --        --          --
+R10    partition, new RTL (u)      hold at FF (m)    +246.0    0.0        +5.8    --        --          --
+R10    partition, new RTL (u)      global route      -3.0      n/a        +20.2   0         --          --
+R10    partition, new RTL (u)      global route (j)  +35.4     0.0        +12.9   0         --          --
+R10    partition, new RTL (u)      FF hold, GRT (n)  +233.3    0.0        +9.7    --        --          --
+R10    partition, new RTL (u)      detailed route    --        --         --      --        0           --
+R10    top, new RTL                placement         -3.9      -0.004     --      --        --          50,602
+R10    top, new RTL                clock tree (c)    +37.6     0.0        +13.8   --        --          --
+R10    top, new RTL                hold at FF (m)    +178.1    0.0        +3.9    --        --          --
+R10    top, new RTL                global route      -362.5    n/a        +26.4   0         --          --
+R10    top, new RTL                global route (j)  +35.6     0.0        +23.9   --        --          --
+R10    top, new RTL                FF hold, GRT (n)  +188.7    0.0        +4.3    --        --          --
 =====  ==========================  ================  ========  =========  ======  ========  ==========  ============
 
 (a) with an unfinished version of the run merge in the tree.
@@ -217,7 +229,9 @@ the FF Liberty alone; the setup column is FF's.
 (r) the top's ECO stage of commit ``d8c591b`` on a copy of R8's build, in a folder of its own.
 (s) the stage's own report after its edits, extracted, SS and FF loaded together.
 (t) ``scan_en`` into ``u_part3``, timed only in the flow's constraints; the sign-off's ``func``
-    mode holds ``scan_en`` at 0, and its slack check passes on this database.
+mode holds ``scan_en`` at 0, and its slack check passes on this database.
+(u) the same database as R9's at every stage shown: the partition's synthesized netlist is the
+same file, and every stage reproduces R9's figures.
 
 R9 built both levels from an empty build/ in three makes at ``37780ab``, ``e44e289`` and
 ``5760775``, each going on from the stages the one before had finished (``r9_closure``); the
@@ -248,3 +262,4 @@ Records:
 * :doc:`r7_closure` (R7: fed return branches at the top and the partition ECO stage, on a clean clone of ``7050807``)
 * :doc:`r8_closure` (R8: release 1.1, one clean ``make signoff`` of ``f3f17fe`` in 3 h 53 min, and the top's ECO stage on its routed database)
 * :doc:`r9_closure` (R9: SLVT clock trees and both ECO stages, in three makes; clock trial S1)
+* :doc:`r10_closure` (R10: the RTL changes after R9, IR on the specified SRAM powers and bumps, in four makes)

@@ -1,0 +1,81 @@
+Closure run R10: the RTL changes after R9, IR on the specified loads
+====================================================================
+
+R10 lays out the RTL with its four changes after R9 (``doc/spec.rst``, RTL freeze) and signs off
+both levels with the ``[power]`` settings of the sign-off configurations: each SRAM at its
+specified power, and the top fed at its bumps. It builds both levels from an empty build/ (a link
+to an empty folder under /var/cache) in one clone, in makes at several commits, each going on from
+the stages the one before had finished:
+
+==========  ============  ===========  ======================================================
+make        commit        started      targets
+==========  ============  ===========  ======================================================
+1           ``bd29422``   18:27        ``route-part``, and ``abstract-part`` beside it: the
+                                       partition from synthesis to its detailed route
+2           ``cc1ec3c``   19:58        ``final-top``: the top from synthesis to its final
+                                       database
+3           ``548f482``   22:57        ``signoff-part``: the partition's ECO, final database,
+                                       GDS, views and sign-off
+4           --            --           ``make -o signoff-part signoff``: the top's GDS and
+                                       sign-off, the own checks and ``make ir-sum``, not
+                                       started when this record was written
+==========  ============  ===========  ======================================================
+
+The partition's layout started from the RTL of ``bd29422``. Its RTL change (``f0980f4``, the run
+merge at 8 lanes) leaves the 4-lane netlist as it was: synthesis of ``f0980f4`` writes the same
+``synth.v`` file, byte for byte, so no later stage's inputs change. The top's synthesized netlist
+at ``f0980f4`` is likewise the same file as at ``cc1ec3c``. A stage is redone when the content of its
+inputs changes (``scripts/stage.sh``), so R10 builds what one clean make of its last commit builds,
+but it was not run as one make, and its wall time is not one make's. The machine had 15 cores,
+47 GB and a 32 GB swap file. In its first two hours it also ran the front checks, mutant runs and
+proofs of the RTL changes.
+
+Partition to its detailed route
+-------------------------------
+
+Every stage of the partition up to its detailed route gave R9's figures (``runs/runs.rst``), as
+it must with the same netlist and scripts at the same thread counts. The detailed route took
+3 h 45 min (R9: 88 min), ran to 0 violations and peaked at 31.0 GB, beside the top's stages and
+the checks above. Memory was full and 3 GB went to swap while both detailed routes ran.
+
+Top to its detailed route
+-------------------------
+
+============================  ========  ======  ========
+stage                         setup     hold    overflow
+============================  ========  ======  ========
+placement                     -3.9 ps   --      --
+clock tree                    +37.6 ps  +13.8   --
+hold at FF                    --        +3.9    --
+global route, before repair   -362.5    +26.4   0
+global route, after repair    +35.6     +23.9   --
+FF hold on the global routes  --        +4.3    --
+============================  ========  ======  ========
+
+The global route's figure before repair is ``scan_en`` into ``u_part2``, which only the flow's
+constraints time (R9: -376.2 ps on the same kind of path).
+
+Partition ECO plan
+------------------
+
+The plan step of ``make eco-part`` (make 3) read the routed database, extracted::
+
+    eco: worst max slack at slow -3.4 ps to u_merge.pair[0][103]$_DFF_P_/D
+    eco: worst min slack at fast 2.4 ps to u_chain.u_backtrack.g_chain[5].stored_count[1]$_DFF_P_/SI
+    eco: worst SE slew 0.328 ns on u_anchor.u_word_gate.u_icg_leaf17/SE, 32 SE pins over 0.28 ns
+    eco: 9 data nets with a load over 0.28 ns
+    eco: net net6419 not split, every far load is on a path under 60.0 ps
+    eco: net net7575 (driver place7575, worst slew 0.395 ns): 2 of 2 loads to a buffer at 96.02 69.05
+
+R9's ECO split ``net6419`` and took its setup from -3.4 to -6.8 ps. The new plan keeps its 24 far
+loads on the driver (setup slack 8.6 to 43.7 ps at SS) and splits it no more. It buffers the loads
+of ``net7575``, whose two pins failed R9's slew check, and of seven other data nets over the 0.28 ns
+target, and the clock-gate enable net ``net14752``: 9 buffers, 18 nets routed again. The setup miss
+of -3.4 ps before the ECO (``u_merge.state[1]`` to ``u_merge.pair[0][103]``) is R9's, which no stage
+of the partition's flow repairs.
+
+Not yet recorded
+----------------
+
+The ECO stages, final databases, sign-off of both levels, flat timing, the summed IR drop and the
+other own checks had not ended when this record was written.

@@ -13,10 +13,21 @@ top (`sce_top`) with four placements of one hardened partition (`sce_part`).
 run R8 (`runs/r8_closure.rst`): one clean `make -j4 signoff ROUTES=side-by-side
 SIGNOFF_FLAGS=--record`, in which the partition signed off (`SIGNOFF PASS sce_part: 28 passed`,
 and 29 under `--release`) and the top did not (open on slack and the die-aspect goal). Release
-1.0 is commit `51928be` (run R2). The figures below come from closure run R9 at commit `5760775`
-(`runs/r9_closure.rst`) unless a row names another run. R9 built both levels from an empty
-`build/` in three makes, each at a later commit that changed only the stages still to run; its
-stages are those that one clean make of `5760775` runs, but no single clean make of it was run.
+1.0 is commit `51928be` (run R2).
+
+The RTL at this commit has four changes after closure run R9 (listed below the targets), so no
+layout or sign-off figure in this file is of this RTL yet. Closure run R10 (`runs/r10_closure.rst`)
+lays out this RTL and signs off both levels with the IR analysis on the specified SRAM powers and
+bump feeds. When this file was written, R10 had routed the partition (0 violations) and was in
+its ECO stage, the top's detailed route was in its last iterations, and neither level's sign-off
+had run.
+
+The figures below come from closure run R9 at commit `5760775` (`runs/r9_closure.rst`), on the RTL
+before those changes, unless a row names another run. R9 built both levels from an empty `build/`
+in three makes, each at a later commit that changed only the stages still to run. Its IR figures
+rest on the SRAMs' Liberty power alone (about 2.55 mW each, against the specified 1.5 to 7 mW) and
+on a top grid fed along the whole of its M9 straps, not on the specified loads and bumps, which the
+sign-off configurations now set (`[power]` in `signoff/sce_part.toml` and `signoff/sce_top.toml`).
 
 R9 gives every clock buffer, trunk buffer, leaf buffer and clock-gate copy of both levels an SLVT
 master, and runs both ECO stages in the chain:
@@ -42,7 +53,7 @@ master, and runs both ECO stages in the chain:
   (-2.0 ps on one endpoint, `u_part1/sts_idle` into the top) and the clock rows above. The top's
   input ports, padded by the top's ECO to a 17 ps hold target, no longer miss (R8 with the top ECO:
   -4.7 ps on 14 of them). The partition budgets hold at all four placements.
-- IR drop is met at both levels and summed: 0.474% + 1.772% = 2.247% against 3% (R8: 2.115%);
+- IR drop, on the SRAMs' Liberty power and strap feeds, is met at both levels and summed: 0.474% + 1.772% = 2.247% against 3% (R8: 2.115%);
   the SLVT clock cells add to it.
 - Every mutant survivor of the functional mode that has an equivalence argument is proved:
   partition 95 and 99 and top 13, 95 and 105 (`make formal-mutants`), top 13 under the
@@ -50,10 +61,26 @@ master, and runs both ECO stages in the chain:
   beats come only for open lookups. Partition 107 and top 15 change only the cycle in which an
   output appears and stay listed.
 
-The RTL was frozen at commit `9b7d787`. One change followed, with its reason in `doc/spec.rst`
-(RTL freeze): the select unit's windows are packed arrays, so that synthesis keeps a register per
-bit and the sign-off `rtl` check can pair them. The front sign-off checks pass at both levels on
-that RTL.
+The RTL was frozen at commit `9b7d787`. Five changes followed, each with its reason in
+`doc/spec.rst` (RTL freeze):
+
+- the select unit's windows are packed arrays, so that synthesis keeps a register per bit and the
+  sign-off `rtl` check can pair them;
+- each entry of the top's read intake queue takes the per-read configuration when its beat is
+  accepted, so a header held while the staging table is full keeps the configuration in force at
+  its acceptance (bench run `held_header`);
+- a rest list that crosses a 4 KB boundary is read in two bursts (AXI A3.4.1), and every AR of
+  every bench run is checked against the boundary (run `rest_pages`);
+- `m_idx_arvalid` and `m_chain_tvalid` are gated by `rst_n` itself, so both are 0 while ARESETn
+  is low (run `reset_valid`);
+- at 8 lanes the partition's run merge gives one anchor every 4 cycles (run `anchor_rate`,
+  `make bench-part-8-lanes`: 4.00 cycles an anchor inside a read, 7.98 before). At 4 lanes,
+  as built, the partition's synthesized netlist is the same file as before the change.
+
+Each new run fails on the RTL before its change and passes after it. The front sign-off checks
+(lock, design, bench, coverage, mutants) pass at both levels on this RTL. The design's bench of
+each level holds its limit of twelve runs, so the new runs are in each level's second bench, which
+the coverage and mutant checks run and the bench check and a release run do not.
 
 ## Targets
 
@@ -84,10 +111,10 @@ sign-off run of a level. R8 is release 1.1, one clean `make signoff` of commit `
 | SLVT share per level | <= 28% | 2.3% of 83,795 cells (partition), 2.2% of 63,893 (top): the clock trees | R9, `make targets-part`, `make targets-top` |
 | utilization on the final database (figure) | -- | 55.3% (partition), 56.0% (top) | R9 |
 | scan shift through every chain | all pass | 4 of 4 (partition), 21 of 21 (top with four partitions) | R9, `make scan-shift-part`, `make scan-shift-top` |
-| throughput, scaled to 8 lanes | >= 900 anchors per 1,000 cycles | 958 (479 at 4 lanes); 972 at 1.36 anchors per index access (run `sparse`) | top bench `workload`, `sparse` |
-| static IR drop per rail, summed over both levels | <= 3% | 2.247% (0.474% + 1.772%); R8: 2.115% | R9 sign-off, `make ir-sum` |
-| static IR drop, partition alone | <= 0.75% | 0.474% (R8: 0.393%) | R9 sign-off |
-| static IR drop, top alone | <= 2.25% | 1.772% (R8: 1.722%) | R9 sign-off |
+| throughput, scaled to 8 lanes | >= 900 anchors per 1,000 cycles | 958 (479 at 4 lanes); 972 at 1.36 anchors per index access (run `sparse`). The scaling rests on the 8-lane partition scoring one anchor every 4 cycles inside a read, which `make bench-part-8-lanes` shows (4.00) | top bench `workload`, `sparse` |
+| static IR drop per rail, summed over both levels | <= 3% | 2.247% (0.474% + 1.772%); R8: 2.115%. Not on the specified SRAM powers and bumps | R9 sign-off, `make ir-sum` |
+| static IR drop, partition alone | <= 0.75% | 0.474% (R8: 0.393%), on the SRAMs' Liberty power | R9 sign-off |
+| static IR drop, top alone | <= 2.25% | 1.772% (R8: 1.722%), on the SRAMs' Liberty power, fed along the whole M9 straps | R9 sign-off |
 | slew and capacitance | none over | partition: 2 pins over the slew limit at every corner (0.394 ns at SS, one net behind a BUFx2); top: 1 pin over at SS (0.356 ns, a data net on the routed database) | R9 sign-off |
 | die outline | 222.048 x 167.400 and 531.360 x 355.320 um at RTL freeze, area within 1% | as at RTL freeze; areas 37,171 and 188,803 um2; top aspect 1.495 | R9, sign-off goals (partition), `make targets-top` |
 | logic cells | 77,000 and 47,000 in the size check | 77,902 and 47,061 at synthesis | R9 sign-off (size) |
@@ -104,7 +131,7 @@ sign-off run of a level. R8 is release 1.1, one clean `make signoff` of commit `
 | `tests/cases/` | generated stimulus and expected records |
 | `protocol/` | Murphi models of the lookup protocol |
 | `constraints/` | SDC by level, mode, clock and interface |
-| `flow/` | ORFS synthesis settings and the own OpenROAD stages, synthesis to final views |
+| `flow/` | ORFS synthesis settings and the own OpenROAD stages, synthesis to final views; the trials `flow/scripts/eco.tcl` and `eco_route.tcl` are outside the build and CI and run at commits `c4f2d40` and `bf006fc` |
 | `scripts/` | stage bookkeeping, GDS streaming and the own checks: `flat/`, `targets/`, `scan_shift/` |
 | `mk/` | make targets of the own checks, included by the Makefile |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
@@ -138,6 +165,8 @@ held to be a fault of the command at present.
 | `make targets-part`, `make targets-top`, `make ir-sum` | utilization, channel, SLVT share, and the summed IR drop |
 | `make scan-shift-part`, `make scan-shift-top`, `make reset-x-part`, `make reset-x-top` | scan shift through every chain, and the four-state reset check |
 | `make ci-flow` | the partition through global placement, as CI runs it |
+| `make bench-part-8-lanes` | the partition bench built at 8 lanes with Verilator, run `anchor_rate` |
+| `make bump-sources` | the bump feed points of the top's IR analysis, written into `signoff/sce_top.toml` from the top's grid |
 | `signoff run signoff/sce_part.toml --only lock,design,bench` | the front sign-off checks of a level |
 | `bash .ci/run` | the CI script: the test command of this project |
 
@@ -148,15 +177,26 @@ cache folder; everything in it is rebuilt from committed files.
 
 The open items, each with its figure, are in `signoff/pending`. The main ones:
 
+- No layout of the RTL at this commit has been signed off (closure run R10, above). The IR
+  analysis on the specified SRAM powers and bump feeds has not been judged yet.
 - The partition lost its sign-off in R9 through its ECO stage and one unrepaired net: the ECO
   split a test-enable net that also carries the path `u_merge.state[1]` to `u_merge.pair[0][103]`
   (setup -6.8 ps at SS), and `net7575` behind a BUFx2 reaches 0.394 ns of slew at two pins. The
-  next steps are an ECO plan that keeps the loads of failing setup paths on their driver and sizes
-  the drivers of pins over the slew limit, then a clean make. R8 (release 1.1, LVT clock trees)
-  met both.
-- R9 is not one clean make: it ran as three makes at three commits, each going on from the stages
-  the one before had finished, after two stops on faults of the SLVT change (fillers) and of the
-  ECO's retries (DRT-1231). No `signoff run --release` was run on R9.
+  ECO plan now keeps a far load under 60 ps of setup slack on its driver and splits every data net
+  with a load over the 0.28 ns slew target (`flow/scripts/eco_buffer.tcl`), which R10 is the first
+  run to use. R8 (release 1.1, LVT clock trees) met both.
+- R9 and R10 are not one clean make each: each ran as several makes at several commits, each going
+  on from the stages the one before had finished. No `signoff run --release` was run on either.
+- The mutant proof of partition 95 (`make formal-mutants`) was undecided at its 1,200 s limit
+  while two detailed routes shared the machine; the other four survivors' proofs passed on this
+  RTL.
+- A configuration write whose acknowledge reaches the register block in the same `pclk` cycle
+  as a core reset completes with PSLVERR and still takes effect (found by a simulation sweep of the
+  reset's offset, 38 and 39 ns into a `SEED` write). The interface states it. AMBA APB allows a
+  write with PSLVERR to have changed the register, and the RTL is unchanged.
+- The new bench runs of each level (`held_header`, `rest_pages`, `reset_valid`, `anchor_rate`)
+  are in the second bench, since each design's bench is at the command's limit of twelve runs, so
+  a release run does not count them.
 - Flat timing misses setup by the partition's path above and FF hold by 2.0 ps on one path
   (`u_part1/sts_idle` into the top). Skew inside a partition (58.5 ps against 40), the top's sinks
   against the partitions' mean (-30.4 to +56.8 ps against a window 0 to 30 ps under it) and the
@@ -170,7 +210,7 @@ The open items, each with its figure, are in `signoff/pending`. The main ones:
 - Slew repair builds chains of buffers along a net's tree; timing-driven placement removed most of
   them in the partition, and the top still has them.
 - Mutant survivors partition 107 and top 15 change only the cycle in which an output appears.
-  `sparse` and `bank_pairs` stay a second bench, since the design's bench holds twelve runs at
-  most.
+  `sparse`, `bank_pairs` and the new runs stay a second bench, since the design's bench holds
+  twelve runs at most.
 - The partition's rate drops from 8.0 to about 10 cycles an anchor on reads of mixed size, because
   every contested claim holds backtracking for about 13 cycles.
