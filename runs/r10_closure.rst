@@ -15,10 +15,9 @@ make        commit        started      targets
 2           ``cc1ec3c``   19:58        ``final-top``: the top from synthesis to its final
                                        database
 3           ``548f482``   22:57        ``signoff-part``: the partition's ECO, final database,
-                                       GDS, views and sign-off
-4           --            --           ``make -o signoff-part signoff``: the top's GDS and
-                                       sign-off, the own checks and ``make ir-sum``, not
-                                       started when this record was written
+                                       GDS, views and sign-off (ended 00:54)
+4           ``190890b``   00:54        ``make -o signoff-part signoff``: the top's GDS and
+                                       sign-off, the own checks and ``make ir-sum``
 ==========  ============  ===========  ======================================================
 
 The partition's layout started from the RTL of ``bd29422``. Its RTL change (``f0980f4``, the run
@@ -74,8 +73,45 @@ target, and the clock-gate enable net ``net14752``: 9 buffers, 18 nets routed ag
 of -3.4 ps before the ECO (``u_merge.state[1]`` to ``u_merge.pair[0][103]``) is R9's, which no stage
 of the partition's flow repairs.
 
+Partition ECO and sign-off
+--------------------------
+
+After its apply step, the ECO's own report (extracted, SS and FF loaded together)::
+
+    eco: worst max slack at slow -3.4 ps to u_merge.pair[0][103]$_DFF_P_/D
+    eco: worst min slack at fast 2.4 ps to u_chain.u_backtrack.g_chain[5].stored_count[1]$_DFF_P_/SI
+    eco: worst SE slew 0.271 ns on u_anchor.u_word_gate.u_icg_leaf9/SE, 0 SE pins over 0.28 ns
+
+``signoff run signoff/sce_part.toml -j 6 --record`` in make 3 (about 00:10 to 00:54)::
+
+    FAIL  electrical   13 of 14 items passed, 1164 s
+            fail pending/*: nothing fails under the pending row sce_part:electrical: remove the row
+    OPEN  slack        35 of 36 items passed, 1166 s
+            fail setup/func/SS: -0.003396 ns (at least 0), u_merge.state[1]$_DFF_P_/QN to u_merge.pair[0][103]$_DFF_P_/D; 2 of 34832 endpoints miss, by 0.00441 ns in all
+    PASS  ir           2 of 2 items passed, 2586 s
+    SIGNOFF FAIL sce_part (not signed off): 26 passed; failed: electrical; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+No pin is over a slew or capacitance limit any more, and electrical failed only on its pending
+row, which R9's two slew pins had needed. The row was removed at ``190890b``, after the run, so
+with that list the partition is open on slack alone. The slack row now gives R10's figure.
+
+======================================  =============  ===============
+figure (sign-off)                       R9             R10
+======================================  =============  ===============
+setup at SS                             -6.8 ps (3)    -3.4 ps (2)
+hold at FF                              +2.4 ps        +2.4 ps
+pins over the slew limit                2              0
+power                                   39.5 mW        45.3 mW
+SRAM power                              --             26.24 mW
+static IR drop                          0.474%         0.474%
+======================================  =============  ===============
+
+The SRAM power is the Liberty's 2.55 to 2.57 mW for each of the eight (``power/instances.tsv``)
+and 1.45 mW more for each 256x128 (``macro_mw``). The IR drop does not move, because the
+partition is fed over its M5 pin shapes and each SRAM's supply pins join those straps directly.
+
 Not yet recorded
 ----------------
 
-The ECO stages, final databases, sign-off of both levels, flat timing, the summed IR drop and the
-other own checks had not ended when this record was written.
+Make 4 started at 00:54 at ``190890b``: the top's ECO had ended, and its GDS, its sign-off, the
+own checks and the summed IR drop had not ended when this record was written.

@@ -18,9 +18,12 @@ and 29 under `--release`) and the top did not (open on slack and the die-aspect 
 The RTL at this commit has four changes after closure run R9 (listed below the targets), so no
 layout or sign-off figure in this file is of this RTL yet. Closure run R10 (`runs/r10_closure.rst`)
 lays out this RTL and signs off both levels with the IR analysis on the specified SRAM powers and
-bump feeds. When this file was written, R10 had routed the partition (0 violations) and was in
-its ECO stage, the top's detailed route was in its last iterations, and neither level's sign-off
-had run.
+bump feeds. Its partition sign-off gave `SIGNOFF FAIL sce_part: 26 passed; failed: electrical;
+open: slack`: no pin is over a slew limit any more, and electrical failed only because the pending
+list still held R9's slew row, which is now removed, so the partition is open on setup alone
+(-3.4 ps at SS on 2 endpoints, `u_merge.state[1]` to `u_merge.pair[0][103]`, missed before its ECO
+too). Its IR drop on the specified SRAM powers is 0.474% (power 45.3 mW). The top's sign-off,
+flat timing and the summed IR drop had not ended when this file was written.
 
 The figures below come from closure run R9 at commit `5760775` (`runs/r9_closure.rst`), on the RTL
 before those changes, unless a row names another run. R9 built both levels from an empty `build/`
@@ -177,8 +180,9 @@ cache folder; everything in it is rebuilt from committed files.
 
 The open items, each with its figure, are in `signoff/pending`. The main ones:
 
-- No layout of the RTL at this commit has been signed off (closure run R10, above). The IR
-  analysis on the specified SRAM powers and bump feeds has not been judged yet.
+- No layout of the RTL at this commit has been signed off (closure run R10, above). The top's IR
+  analysis on the specified SRAM powers and bump feeds, and the summed figure, have not been
+  judged yet. The partition's is 0.474%.
 - The partition lost its sign-off in R9 through its ECO stage and one unrepaired net: the ECO
   split a test-enable net that also carries the path `u_merge.state[1]` to `u_merge.pair[0][103]`
   (setup -6.8 ps at SS), and `net7575` behind a BUFx2 reaches 0.394 ns of slew at two pins. The
