@@ -110,8 +110,42 @@ The SRAM power is the Liberty's 2.55 to 2.57 mW for each of the eight (``power/i
 and 1.45 mW more for each 256x128 (``macro_mw``). The IR drop does not move, because the
 partition is fed over its M5 pin shapes and each SRAM's supply pins join those straps directly.
 
+Flat timing and the own checks
+------------------------------
+
+``make flat-timing`` in make 4 (SS 8.0 min, FF 6.7 min) fails::
+
+    setup SS       -3.4         -17.6       8   path delay 138.1, clk -3.4, pclk 4544.0
+    hold  FF       -5.6         -18.9       9   clk -5.6, pclk 14.4
+    insertion, clk port to any sink               614.6    595  over
+    skew across both levels                       118.6    100  over
+    skew inside u_part0                            58.6     40  over
+    trunk, clk port to u_part0/clk                293.1    290  over
+    top sinks, highest offset from the mean        91.1      0  over
+
+==========================================  ========  ========
+figure (flat, SS with late derate)          R9        R10
+==========================================  ========  ========
+setup WNS at SS                             -6.8 ps   -3.4 ps
+hold WNS at FF                              -2.0 ps   -5.6 ps
+insertion                                   576.3 ps  614.6 ps
+skew across both levels                     87.2 ps   118.6 ps
+skew inside a partition                     58.5 ps   58.6 ps
+trunk to the partition pins                 275.5 to  278.5 to
+                                            287.8 ps  293.1 ps
+top sinks from the partitions' mean         -30.4 to  -22.6 to
+                                            +56.8 ps  +91.1 ps
+==========================================  ========  ========
+
+The latest sink is the clock pin of the top's cache SRAM ``u_lookup.u_cache.g_bank[1]``, and
+the top's placement and tree are new with its RTL, so the top's clock figures of R9 do not carry
+over. The partition budgets hold at all four placements. ``make targets-part``,
+``make targets-top`` and ``make scan-shift-part`` pass. ``make check-pin-tables`` failed on the
+top: its placement moved the stream, scan and reset pins by up to 14 um, and the top's table in
+``doc/pins_sce_top.rst`` is now R10's (``make pin-tables``).
+
 Not yet recorded
 ----------------
 
-Make 4 started at 00:54 at ``190890b``: the top's ECO had ended, and its GDS, its sign-off, the
-own checks and the summed IR drop had not ended when this record was written.
+The top's sign-off, ``make ir-sum`` and the top's scan-shift and four-state checks of make 4 had
+not ended when this record was written.

@@ -22,8 +22,10 @@ bump feeds. Its partition sign-off gave `SIGNOFF FAIL sce_part: 26 passed; faile
 open: slack`: no pin is over a slew limit any more, and electrical failed only because the pending
 list still held R9's slew row, which is now removed, so the partition is open on setup alone
 (-3.4 ps at SS on 2 endpoints, `u_merge.state[1]` to `u_merge.pair[0][103]`, missed before its ECO
-too). Its IR drop on the specified SRAM powers is 0.474% (power 45.3 mW). The top's sign-off,
-flat timing and the summed IR drop had not ended when this file was written.
+too). Its IR drop on the specified SRAM powers is 0.474% (power 45.3 mW). Flat timing of R10
+fails: setup -3.4 ps (that path in each copy), FF hold -5.6 ps (9 endpoints), insertion 614.6 ps
+against 595 and skew across both levels 118.6 ps against 100, with the top's cache SRAM clocked
+last. The top's sign-off and the summed IR drop had not ended when this file was written.
 
 The figures below come from closure run R9 at commit `5760775` (`runs/r9_closure.rst`), on the RTL
 before those changes, unless a row names another run. R9 built both levels from an empty `build/`
