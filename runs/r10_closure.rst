@@ -144,8 +144,30 @@ over. The partition budgets hold at all four placements. ``make targets-part``,
 top: its placement moved the stream, scan and reset pins by up to 14 um, and the top's table in
 ``doc/pins_sce_top.rst`` is now R10's (``make pin-tables``).
 
+Top sign-off
+------------
+
+``signoff run signoff/sce_top.toml -j 10 --record`` in make 4, from 01:05, had not ended when
+this record was written. Its finished checks that did not pass::
+
+    FAIL  electrical   13 of 14 items passed, 1618 s
+            fail pending/*: nothing fails under the pending row sce_top:electrical: remove the row
+    FAIL  slack        33 of 36 items passed, 1630 s
+            fail output_setup/shift/SS: -1.3619 ns (at least 0), rst_n to m_chain_tvalid; 2 of 165 endpoints miss, by 2.638 ns in all
+    FAIL  ir           0 of 2 items passed, 2166 s
+            fail drop/VDD: 3.3954 % (at most 2.25), 23.8 mV at u_part3 (419.293, 84.804)
+            fail drop/VSS: 3.7093 % (at most 2.25), 26 mV at u_part3 (419.485, 84.804)
+
+In ``func`` the worst paths are +138.1 ps (setup) and +34.8 ps (hold) at SS, and +3.7 ps (hold)
+at FF. The shift-mode miss is the combinational path that the AND of ``rst_n`` into the two AXI
+valids makes, timed against the shift mode's port budgets. The IR drop is the first one judged
+with the bump feeds and the specified SRAM powers (R9: 1.772% with the whole M9 straps fed and the
+Liberty's SRAM power). The electrical failure is the pending row of R9's slew pin, which the ECO's
+new slew splits cleared (21 data nets, among them 8 input-port nets up to 0.491 ns). The rows in
+``signoff/pending`` now give these three misses.
+
 Not yet recorded
 ----------------
 
-The top's sign-off, ``make ir-sum`` and the top's scan-shift and four-state checks of make 4 had
-not ended when this record was written.
+``make scan-shift-top``, ``make reset-x-part`` and ``make reset-x-top`` passed. The end of the
+top's sign-off and ``make ir-sum`` had not come when this record was written.

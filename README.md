@@ -25,7 +25,13 @@ list still held R9's slew row, which is now removed, so the partition is open on
 too). Its IR drop on the specified SRAM powers is 0.474% (power 45.3 mW). Flat timing of R10
 fails: setup -3.4 ps (that path in each copy), FF hold -5.6 ps (9 endpoints), insertion 614.6 ps
 against 595 and skew across both levels 118.6 ps against 100, with the top's cache SRAM clocked
-last. The top's sign-off and the summed IR drop had not ended when this file was written.
+last. The top's sign-off (still running when this file was written) fails three checks:
+`ir` at 3.395% (VDD) and 3.709% (VSS) against 2.25%, fed at the bumps with the specified SRAM
+powers, worst over `u_part3`; `slack` in the shift mode only, on the new combinational path from
+`rst_n` to `m_chain_tvalid` and `m_idx_arvalid` (-1.362 ns at SS), while `func` passes at every
+corner (setup +138.1 ps at SS, hold +3.7 ps at FF); and `electrical` only on R9's stale pending
+row, since no pin is over a slew limit. The summed IR drop is therefore over 3%. Each miss is a
+row in `signoff/pending` with its cause.
 
 The figures below come from closure run R9 at commit `5760775` (`runs/r9_closure.rst`), on the RTL
 before those changes, unless a row names another run. R9 built both levels from an empty `build/`
@@ -182,9 +188,12 @@ cache folder; everything in it is rebuilt from committed files.
 
 The open items, each with its figure, are in `signoff/pending`. The main ones:
 
-- No layout of the RTL at this commit has been signed off (closure run R10, above). The top's IR
-  analysis on the specified SRAM powers and bump feeds, and the summed figure, have not been
-  judged yet. The partition's is 0.474%.
+- No layout of the RTL at this commit has been signed off (closure run R10, above). With the
+  specified SRAM powers and bump feeds the top's IR drop is 3.395% (VDD) and 3.709% (VSS) against
+  2.25%, so the summed figure is over 3% too; the grid has not been strengthened yet. The
+  partition's is 0.474%.
+- The AND of `rst_n` into `m_idx_arvalid` and `m_chain_tvalid` fails the top's shift-mode port
+  timing (-1.362 ns at SS); the constraints need an exception for that path, with its reason.
 - The partition lost its sign-off in R9 through its ECO stage and one unrepaired net: the ECO
   split a test-enable net that also carries the path `u_merge.state[1]` to `u_merge.pair[0][103]`
   (setup -6.8 ps at SS), and `net7575` behind a BUFx2 reaches 0.394 ns of slew at two pins. The
