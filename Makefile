@@ -52,7 +52,7 @@ endef
         global-place-part global-place-top place-part place-top abstract-part \
         report-part report-top ci-flow check-floorplan-part check-floorplan-top \
         abstract-cts-part cts-part hold-part grt-part grt-hold-part route-part final-part gds-part views-part \
-        cts-top hold-top grt-top grt-hold-top route-top eco-part eco-top final-top gds-top picture-top picture-part \
+        cts-top hold-top grt-top grt-hold-top route-top clock-top eco-part eco-top final-top gds-top picture-top picture-part \
         bump-sources
 
 # PARTITION
@@ -225,16 +225,27 @@ ifneq ($(ROUTES),side-by-side)
 route-top: | route-part
 endif
 
+# The top's clock ECO stage (flow/scripts/clock_eco.tcl) edits the routed
+# clock tree as flow/sce_top/clock_eco.tcl says, in the functional mode, and
+# routes the touched nets again. It runs again, up to six times in all, while
+# the router stops on a pin that it did not touch (DRT-1231).
+clock-top: route-top
+	$(call stage,$(BUILD)/sce_top/clock.odb,$(BUILD)/sce_top/route.odb $(PART_CTS_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
+	  flow/scripts/clock_eco.tcl flow/scripts/fillers.tcl flow/sce_top/settings.tcl flow/sce_top/clock.tcl flow/sce_top/route.tcl flow/sce_top/clock_eco.tcl,\
+	  for attempt in 1 2 3 4 5 6; do \
+	    SIGNOFF_MODE=func SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/clock_eco.tcl && exit 0; done; exit 1)
+
 # The top's ECO stage (flow/scripts/eco_buffer.tcl) sizes up the small
 # synthesis buffers of failing setup paths and pads the register data pins of
-# its FF hold misses, timed on FF alone in a step of its own (plan_hold).
-eco-top: route-top
-	$(call stage,$(BUILD)/sce_top/eco.odb,$(BUILD)/sce_top/route.odb $(PART_CTS_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
+# its FF hold misses, timed on FF alone in a step of its own (plan_hold). It
+# starts from the clock ECO's database.
+eco-top: clock-top
+	$(call stage,$(BUILD)/sce_top/eco.odb,$(BUILD)/sce_top/clock.odb $(PART_CTS_VIEWS) $(COMMON_TCL) $(TOP_SDC) \
 	  flow/scripts/eco_buffer.tcl flow/scripts/fillers.tcl flow/sce_top/settings.tcl flow/sce_top/clock.tcl flow/sce_top/route.tcl flow/sce_top/eco.tcl,\
-	  SCE_ECO_STEP=plan SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/eco_buffer.tcl && \
-	  SCE_ECO_STEP=plan_hold SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/eco_buffer.tcl && \
+	  SCE_ECO_STEP=plan SCE_ECO_FROM=clock SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/eco_buffer.tcl && \
+	  SCE_ECO_STEP=plan_hold SCE_ECO_FROM=clock SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/eco_buffer.tcl && \
 	  { for attempt in 1 2 3 4 5 6; do \
-	      SCE_ECO_STEP=apply SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/eco_buffer.tcl && exit 0; done; exit 1; })
+	      SCE_ECO_STEP=apply SCE_ECO_FROM=clock SCE_BLOCK_VIEWS=cts SCE_LEVEL=sce_top $(OPENROAD) flow/scripts/eco_buffer.tcl && exit 0; done; exit 1; })
 
 final-top: eco-top
 	$(call stage,$(BUILD)/sce_top/final.odb,$(BUILD)/sce_top/eco.odb $(PART_CTS_VIEWS) $(COMMON_TCL) $(TOP_SDC) \

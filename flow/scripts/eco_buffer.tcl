@@ -8,7 +8,10 @@ if {[file exists $level_settings]} { source $level_settings }
 set ::clock_tree_built 1
 set step $::env(SCE_ECO_STEP)
 # The hold plan times FF alone, as sign-off does (see report_figures).
-load_stage route [expr {$step eq "plan_hold" ? "fast" : "slow fast"}]
+# A level with a clock ECO stage (the top) starts from its database
+# (SCE_ECO_FROM=clock), the others from the detailed route.
+set from [expr {[info exists ::env(SCE_ECO_FROM)] ? $::env(SCE_ECO_FROM) : "route"}]
+load_stage $from [expr {$step eq "plan_hold" ? "fast" : "slow fast"}]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
