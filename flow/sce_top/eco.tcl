@@ -28,3 +28,12 @@ set eco_hold_port_target 17.0
 # sts_idle[1] missed flat FF hold by 2.0 ps, and in R10 flat FF hold missed by
 # 5.6 ps on 9 endpoints where the top alone kept +3.7 ps.
 set eco_hold_block_target 15.0
+# The cells of the worst setup path at SS are sized while it misses 10 ps, as
+# in the partition (flow/sce_part/eco.tcl): one cell a round, ten rounds at
+# most, and no round may take the worst FF hold under 2 ps (or under its
+# figure before, if lower). The clock ECO stage of closure run R12 left the
+# top at -0.3 ps at SS by its own extraction in the functional mode, where
+# R11's routed top read +1.0 ps.
+set eco_setup_target 10.0
+set eco_setup_rounds 10
+set eco_setup_hold_floor 2.0

@@ -315,7 +315,10 @@ if {$step eq "plan"} {
     foreach pin $endpoints {
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL" || $iterm eq ""} continue
-      if {[[[$iterm getInst] getMaster] isBlock]} continue
+      # The level's hardened blocks' pins are not padded; an SRAM's are.
+      # In closure run R12 the top's clock ECO left FF hold at 2.0 ps on an
+      # address pin of the cache SRAM u_lookup.u_cache.g_bank[0].
+      if {[[[$iterm getInst] getMaster] getName] in [block_masters]} continue
       set setup_paths [find_timing_paths -path_delay max -corner slow -to $pin]
       set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e6}]
       puts $candidates [list [get_full_name $pin] $setup]
