@@ -178,6 +178,9 @@ R11    partition, ECO sizing (v)   final (h)         +14.4     0.0        +22.9 
 R11    top, bump mesh (v)          detailed route    --        --         --      --        0           --
 R11    top, bump mesh (v)          ECO (s)           +1.0      --         +5.1    --        0           --
 R11    top, bump mesh (v)          final (h)         +1.0      0.0        +35.3   --        0           64,663 (i)
+R12    top, clock ECO (w)          clock ECO         --        --         --      --        0           --
+R12    top, clock ECO (w)          ECO (s)           +19.2     --         +4.3    --        0           --
+R12    top, clock ECO (w)          final (h)         +19.2     0.0        +21.3   --        0           --
 =====  ==========================  ================  ========  =========  ======  ========  ==========  ============
 
 (a) with an unfinished version of the run merge in the tree.
@@ -243,6 +246,10 @@ same file, and every stage reproduces R9's figures.
 later rows are shown. The top's ECO and final rows are read with SS and FF loaded together; its
 sign-off slack is in ``r11_closure``.
 
+(w) R12: the top from R11's routed database on, through the clock ECO stage (``make
+clock-top``); the partition's databases are R11's. The ECO row is read with SS and FF loaded
+together; the final row is the top's sign-off slack at SS (setup, and hold).
+
 R9 built both levels from an empty build/ in three makes at ``37780ab``, ``e44e289`` and
 ``5760775``, each going on from the stages the one before had finished (``r9_closure``); the
 setup figures of the top's ECO and final rows are ``scan_en`` into ``u_part3``, as under (t), and
@@ -274,3 +281,4 @@ Records:
 * :doc:`r9_closure` (R9: SLVT clock trees and both ECO stages, in three makes; clock trial S1)
 * :doc:`r10_closure` (R10: the RTL changes after R9, IR on the specified SRAM powers and bumps, in four makes)
 * :doc:`r11_closure` (R11: the top's mesh from the bump grid, setup sizing in the partition's ECO, in four makes)
+* :doc:`r12_closure` (R12: the top's clock ECO stage on R11's routed top, flat insertion and skew met)

@@ -7,49 +7,58 @@ the anchors are sorted, chained with Minimap2's gap cost and skip heuristic and 
 chain records on a second 64-bit AXI4-Stream. It is built in ASAP7 for a 900 MHz core clock as a
 top (`sce_top`) with four placements of one hardened partition (`sce_part`).
 
-![Routed top with its four partitions (closure run R11)](doc/layout.png)
+![Routed top with its four partitions (closure run R12)](doc/layout.png)
 
-**Status: both levels sign off in closure run R11 (`SIGNOFF PASS`), not yet as a release; flat timing fails on its clock figures.** Release 1.1 is commit `f3f17fe`, recorded by closure
-run R8 (`runs/r8_closure.rst`), with the partition signed off and the top open; release 1.0 is
-commit `51928be` (run R2). The RTL has five changes after release 1.1 (listed below the status),
-so neither release is of this RTL.
+**Status: in closure run R12 flat timing meets the insertion (583.7 ps against 595) and skew
+(84.0 ps against 100) targets again, and fails on three of its own clock figures; the partition
+signs off (`SIGNOFF PASS`), and the top's sign-off run is not finished at this commit. R12 is not
+one clean `make signoff`: it continues R11's build (below), so the requirements' sign-off, one `make signoff` from a clean checkout with `SIGNOFF PASS` at every level
+and every own check passing, has not been run, and no `signoff run --release` was made.** Release
+1.1 is commit `f3f17fe`, recorded by closure run R8 (`runs/r8_closure.rst`), with the partition
+signed off and the top open; release 1.0 is commit `51928be` (run R2). The RTL has five changes
+after release 1.1 (listed below the status), so neither release is of this RTL.
 
-The figures in this file come from closure run R11 (`runs/r11_closure.rst`) unless a row names
-another run. R11 builds both levels from an empty `build/` in four makes in one clone, started at
-commits `1557714`, `6c4b289`, `0281aa8` and `eb53de3`; each make went on from the stages the one
-before had finished, and the clone was brought forward while makes ran only where that changed
-inputs of stages not yet started, so it is not one make. It lays out the RTL of this commit with:
+The figures in this file come from closure run R12 (`runs/r12_closure.rst`) unless a row names
+another run. R12 goes on from closure run R11's build (`runs/r11_closure.rst`, four makes at
+`1557714`, `6c4b289`, `0281aa8` and `eb53de3`): its partition and the top up to the detailed route
+are R11's databases, which `scripts/stage.sh` read as unchanged at `eed95ff`. R12 adds the top's
+clock ECO stage, `make clock-top` (`flow/scripts/clock_eco.tcl`, settings in
+`flow/sce_top/clock_eco.tcl`), on R11's routed top:
 
-- **a top mesh laid from the bump grid**: three M9 straps a rail under each bump column and five
-  M8 straps a rail every 10 um through the bump rows (`flow/sce_top/bumps.tcl`,
-  `flow/sce_top/pdn.tcl`), where closure run R10's single straps left the M8 crossings 16 um from
-  the bump rows and read 3.395% (VDD) and 3.709% (VSS) against 2.25%;
-- **setup sizing in the partition's ECO**: two cells of the path `u_merge.state[1]` to
-  `u_merge.pair[0][103]` sized up on the routed database, setup from -3.4 to +14.4 ps at SS by
-  the ECO's own extraction;
-- **the reset ports bounded by the mode's core period**, so that the shift mode times `rst_n` to
-  `m_chain_tvalid` and `m_idx_arvalid` against its 5 ns (R10: -1.362 ns against 1111 ps less a
-  2 ns port budget);
-- **hold pads on the top's paths from the partitions' outputs to 15 ps** (274 data pins).
+- each SRAM branch buffer hangs on the input net of the leaf buffer that the leaf builder had put
+  above it (the cache SRAM `g_bank[1]` had a leaf buffer of its own, 21 ps);
+- `clkbuf_4_6_0_clk_spine`, which drove five leaf buffers 40 to 90 um away at up to 158 ps of
+  input slew, stands nearer them;
+- the east H leg is a BUFx10, so that the east partitions' clock pins come 8 ps before the west
+  ones instead of 15 ps;
+- the four trunk nets are routed again on M6 and M7.
 
-**The partition is signed off in R11**: `SIGNOFF PASS sce_part: 28 passed` (not applicable:
-frozen, antenna, rebuilt, levels, faults, record). Setup +14.4 ps at SS, hold +2.4 ps at FF, no
-pin over a slew or capacitance limit, static IR drop 0.474% with the specified SRAM powers, power
-45.3 mW. The top's sign-off run of R11 gives `SIGNOFF PASS sce_top: 29 passed` (not applicable: frozen, antenna, rebuilt, faults, record), with `levels` and the goals, the die aspect among them (1.495), passing. Its slack passes in
-both modes at every corner (`func`: setup +138.1, +262.3 and +333.1 ps, hold +35.3, +19.6 and
-+5.1 ps at SS, TT and FF; `shift`: setup +512.3 ps at SS), no pin is over a slew limit, and its
-static IR drop with the new mesh, fed at the bumps with the specified SRAM powers, is 1.05% (VDD)
-and 1.23% (VSS) against 2.25%, worst over `u_part3` (R10: 3.395% and 3.709%). Summed over both
-levels the drop is 1.701% per rail (0.474% + 1.227%) against 3% (`make ir-sum`).
+The top's ECO stage then starts from that database, and now also sizes the cells of its worst
+setup path at SS while it misses 10 ps, as the partition's does. R11's layout otherwise stands:
+the top's mesh laid from the bump grid, the partition ECO's setup sizing, the reset ports bounded
+by the mode's core period and hold pads on the top's paths from the partitions' outputs to 15 ps.
 
-Flat timing of R11 (`make flat-timing`) meets setup (+1.0 ps at SS) and hold (+22.9 ps at SS,
-+2.4 ps at FF) for the first time since release 1.1, and every partition budget holds. It fails
-on the clock figures: insertion 613.3 ps against 595 and skew across both levels 118.1 ps against
-100 (the top's cache SRAM `u_lookup.u_cache.g_bank[1]` is clocked last), the partition clock
-pins' spread 15.5 ps against 15 and the trunk to `u_part0` and `u_part2` 293.1 ps against 290,
-skew inside a partition 58.5 ps against 40, the top's sinks up to +90.3 ps from the partitions'
-mean against a window 0 to 30 ps under it, and the SRAMs up to +35.9 ps after their registers'
-mean against +30. The top's clock tree is R10's, unchanged by R11.
+**The partition is signed off in R12**: `SIGNOFF PASS sce_part: 28 passed` (not applicable:
+frozen, antenna, rebuilt, levels, faults, record), on R11's databases, with R11's figures: setup
++14.4 ps at SS, hold +2.4 ps at FF, no pin over a slew or capacitance limit, static IR drop 0.474%
+with the specified SRAM powers, power 45.3 mW. The top's sign-off run of R12 had passed lock,
+size, placement, structure, crossings, grid, bench, equiv, design, coverage, parasitics,
+electrical, slack and corners when this commit was made; the rest (among them drc, clocks, ir,
+levels and goals) had not ended. Its timing reports read `func` setup +19.2, +173.9 and +235.6 ps
+and hold +21.3, +12.2 and +4.3 ps at SS, TT and FF, and `shift` setup +512.3 ps at SS (R11's top:
+setup +1.0 ps at SS, where this file gave the port item's +138.1 ps as the setup figure).
+
+Flat timing of R12 (`make flat-timing`) reads insertion 583.7 ps against 595 (R11: 613.3) and
+skew across both levels 84.0 ps against 100 (R11: 118.1), from `u_part1`'s earliest register
+(499.7 ps) to the top's `u_lookup.u_result.positions[31]` (583.7 ps); the SRAMs are no longer
+the latest sinks. The partition clock pins' spread is 9.7 ps against 15 (R11: 15.5). Setup is
++14.4 ps at SS and hold +21.3 ps at SS and +2.4 ps at FF, and every partition budget holds. It
+fails on three figures of its own: the trunk to `u_part0` and `u_part2` at 291.0 and 290.9 ps
+against 290 (R11: 293.1), skew inside a partition 58.5 ps against 40 (the partition's own tree,
+unchanged since R9), and the top's sinks up to +59.4 ps above the partitions' mean against a
+window from 30 ps under it to the mean (R11: +90.3). The SRAMs stand +7.2 to +35.9 ps after their
+partition's register mean, against +30, as in R11; the check prints that figure and does not fail
+on it.
 
 The RTL was frozen at commit `9b7d787`. Five changes followed, each with its reason in
 `doc/spec.rst` (RTL freeze):
@@ -75,26 +84,27 @@ the coverage and mutant checks run and the bench check and a release run do not.
 ## Targets
 
 Figures are at the slow corner (SS) with 5% derate and 33 ps uncertainty unless a corner is
-named; `runs/runs.rst` holds the runs. R11 is closure run R11 (`runs/r11_closure.rst`); "R11
-sign-off" is its sign-off run of a level. R9 is closure run R9 at commit `5760775`, on the RTL
+named; `runs/runs.rst` holds the runs. R12 is closure run R12 (`runs/r12_closure.rst`) and R11
+closure run R11 (`runs/r11_closure.rst`), whose routed databases R12 goes on from; "R12 sign-off"
+is R12's sign-off run of a level. R9 is closure run R9 at commit `5760775`, on the RTL
 before the changes above. R8 is release 1.1 (`runs/r8_closure.rst`).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | global route overflow | 0 | 0 at both levels | R11 |
-| detailed route violations | 0 | 0 at both levels, and 0 after each level's ECO stage | R11 |
-| setup and hold, partition alone, extracted | >= 0 | setup +14.4, +187.6 and +221.7 ps, hold +22.9, +11.8 and +2.4 ps at SS, TT and FF (R10: setup -3.4 ps) | R11 sign-off |
-| setup and hold, top against the partition's views, extracted | >= 0 | `func`: setup +138.1, +262.3 and +333.1 ps, hold +35.3, +19.6 and +5.1 ps at SS, TT and FF; `shift`: setup +512.3 ps at SS (R10: -1.362 ns) | R11 sign-off |
-| setup WNS, both levels flat, extracted | >= 0 | +1.0 ps at SS (R10: -3.4 ps) | R11, `make flat-timing` |
-| hold WNS, both levels flat, extracted | >= 0 | +22.9 ps at SS, +2.4 ps at FF (R10: -5.6 ps at FF on 9 endpoints) | R11, `make flat-timing` |
-| clock insertion delay | <= 595 ps | 613.3 ps, the top's cache SRAM last (R9: 576.3 ps) | R11, `make flat-timing` |
-| clock skew across both levels, one derate | <= 100 ps | 118.1 ps (182.8 ps with early and late); R9: 87.2 ps | R11, `make flat-timing` |
-| skew inside a partition | <= 40 ps | 58.5 ps | R11, `make flat-timing` |
-| partition clock pins: spread, trunk | <= 15 ps, <= 290 ps | 15.5 ps, 277.6 to 293.1 ps | R11, `make flat-timing` |
-| partition pin to its sinks | <= 290 ps | 276.1 to 276.4 ps | R11, `make flat-timing` |
-| top sinks against the partitions' mean | 0 to 30 ps under | -22.8 to +90.3 ps | R11, `make flat-timing` |
-| SRAM clock pins after their registers' mean | 0 to +30 ps | +7.2 to +35.9 ps | R11, `make flat-timing` |
-| partition budget (461 ps inside) at all four placements | met | met | R11, `make flat-timing` |
+| detailed route violations | 0 | 0 at both levels (R11), and 0 after the top's clock ECO and ECO stages | R12 |
+| setup and hold, partition alone, extracted | >= 0 | setup +14.4, +187.6 and +221.7 ps, hold +22.9, +11.8 and +2.4 ps at SS, TT and FF | R12 sign-off |
+| setup and hold, top against the partition's views, extracted | >= 0 | `func`: setup +19.2, +173.9 and +235.6 ps, hold +21.3, +12.2 and +4.3 ps at SS, TT and FF; `shift`: setup +512.3 ps at SS (R11: `func` setup +1.0 ps at SS) | R12 sign-off (slack) |
+| setup WNS, both levels flat, extracted | >= 0 | +14.4 ps at SS (R11: +1.0 ps) | R12, `make flat-timing` |
+| hold WNS, both levels flat, extracted | >= 0 | +21.3 ps at SS, +2.4 ps at FF | R12, `make flat-timing` |
+| clock insertion delay | <= 595 ps | 583.7 ps, `u_lookup.u_result.positions[31]` last (R11: 613.3 ps, the top's cache SRAM last) | R12, `make flat-timing` |
+| clock skew across both levels, one derate | <= 100 ps | 84.0 ps (149.0 ps with early and late); R11: 118.1 ps | R12, `make flat-timing` |
+| skew inside a partition | <= 40 ps | 58.5 ps (not met) | R12, `make flat-timing` |
+| partition clock pins: spread, trunk | <= 15 ps, <= 290 ps | 9.7 ps, 281.3 to 291.0 ps (trunk not met at `u_part0` and `u_part2`); R11: 15.5 ps, 277.6 to 293.1 ps | R12, `make flat-timing` |
+| partition pin to its sinks | <= 290 ps | 276.3 to 276.9 ps | R12, `make flat-timing` |
+| top sinks against the partitions' mean | 0 to 30 ps under | -24.2 to +59.4 ps (not met); R11: -22.8 to +90.3 ps | R12, `make flat-timing` |
+| SRAM clock pins after their registers' mean | 0 to +30 ps | +7.2 to +35.9 ps (not met; printed, not judged by the check) | R12, `make flat-timing` |
+| partition budget (461 ps inside) at all four placements | met | met | R12, `make flat-timing` |
 | port-register skew at the top | <= 55.6 ps (5%) | 43.6 ps at SS | R11 sign-off (clocks) |
 | utilization at RTL freeze | 53%, 52% | 53.1% (P4), 52.2% (T3) | `make targets-part`, `make targets-top` |
 | SLVT share per level | <= 28% | 2.3% of 83,802 cells (partition), 2.7% of 64,663 (top): the clock trees | R11, `make targets-part`, `make targets-top` |
@@ -106,9 +116,9 @@ before the changes above. R8 is release 1.1 (`runs/r8_closure.rst`).
 | static IR drop, top alone | <= 2.25% | 1.05% (VDD), 1.227% (VSS), fed at the bumps with the specified SRAM powers (R10 on its single-strap mesh: 3.395% and 3.709%) | R11 sign-off |
 | slew and capacitance | none over | none over at any corner at either level | R11 sign-off |
 | die outline | 222.048 x 167.400 and 531.360 x 355.320 um at RTL freeze, area within 1% | as at RTL freeze; areas 37,171 and 188,803 um2; top aspect 1.495 | R11, sign-off goals, `make targets-top` |
-| logic cells | 77,000 and 47,000 in the size check | 77,902 and 47,061 at synthesis | R11 sign-off (size) |
+| logic cells | 77,000 and 47,000 in the size check | 77,902 and 47,889 at synthesis (`synth_cells` in `runs/signoff.csv`) | R11 sign-off (size) |
 | front sign-off (lock, design, bench, coverage, mutants) | PASS | PASS at both levels | R11 sign-off |
-| CI (`bash .ci/run`) from a fresh clone | passes | passed in 1,545 s at the landing of commit `1557714`; not run since | CI |
+| CI (`bash .ci/run`) from a fresh clone | passes | passed in 2,112 s at the landing of commit `ac5b463`; not run since | CI |
 
 ## Layout of the repository
 
@@ -147,7 +157,7 @@ held to be a fault of the command at present.
 | `make -j4 signoff ROUTES=side-by-side` | both levels from a clean checkout to GDS, `signoff run` on each (the partition's beside the top's build), then the own checks, each whatever an earlier one gave; the release run adds `SIGNOFF_FLAGS=--record` and is followed by `signoff run signoff/NAME.toml --release --out build/signoff/release_NAME` on each level. `ROUTES=side-by-side` runs the two detailed routes together, which needs about 51 GB with swap |
 | `make handoff` | the hand-off views of both levels into `build/handoff/` (`doc/integration.rst`, Hand-off views); on R2's databases all 18 in 153 s |
 | `make pin-tables`, `make check-pin-tables` | the pin tables in `doc/` from the final databases, and their check |
-| `make eco-part`, `make eco-top` | the ECO stage on the routed database, in the chain to `final` at both levels |
+| `make eco-part`, `make clock-top`, `make eco-top` | the ECO stages on the routed database, in the chain to `final`: the top's clock ECO, then each level's ECO |
 | `make formal-mutants` | the equivalence proofs of the mutant survivors (`tb/formal/`) |
 | `make picture-top`, `make picture-part` | the layout pictures in `doc/` |
 | `make flat-timing` | flat timing of both levels with extracted parasitics, insertion, skew and partition budgets |
@@ -166,15 +176,27 @@ cache folder; everything in it is rebuilt from committed files.
 
 The open items, each with its figure, are in `signoff/pending`. The main ones:
 
-- Flat timing fails on the clock figures alone (above): insertion and skew across both levels,
-  with the top's cache SRAM clocked last, the partition clock pins' spread and trunk, skew inside a
-  partition, the top's sinks against the partitions' mean and the SRAM offsets. The top's clock
-  tree was not changed after R10.
-- R11 is not one clean make: it ran as four makes started at four commits, each going on from the
-  stages the one before had finished. No `signoff run --release` was run on it.
-- The top's ECO padded 300 data pins for hold, 274 of them on paths from the partitions' outputs
-  to the new 15 ps target; flat timing then read FF hold at +2.4 ps. The target is a margin for
-  the difference between the partition's FF view and flat timing, not a derived figure.
+- `make flat-timing` still fails, on three of its own clock figures (above): the trunk to the west
+  partitions' clock pins 291.0 ps against 290 (the H centre stands at the spine's east strip, so
+  the west leg's input crosses the spine), skew inside a partition 58.5 ps against 40 (the
+  partition's own tree, not worked on since R9), and the top's registers up to +59.4 ps above the
+  partitions' mean against a 30 ps window under it (the top's own sinks alone span 500.1 to
+  583.7 ps, wider than the window). Insertion and skew across both levels, the targets of the
+  requirements, are met.
+- The tree stage still hangs each SRAM branch buffer below a leaf buffer, and still leaves
+  `clkbuf_4_6_0_clk_spine` far from its leaves; the clock ECO stage mends both on the routed
+  database by name (`flow/sce_top/clock_eco.tcl`). A new top layout whose tree names differ needs
+  its settings read again from a trace of its clock paths.
+- R12 is not one clean make: it goes on from R11's databases (built by four makes at four commits)
+  with the clock ECO and the top's later stages. The partition ECO stage's stamp was recorded
+  again by hand after two changes of `flow/scripts/eco_buffer.tcl` that do not change the
+  partition's stage (`runs/r12_closure.rst`). No `signoff run --release` was run.
+- The top's ECO padded 357 data pins for hold, one of them a cache SRAM address pin; most are on
+  paths from the partitions' outputs to the 15 ps target. The target is a margin for the
+  difference between the partition's FF view and flat timing, not a derived figure.
+- `flow/scripts/clock_eco.tcl` repeats the ECO stage's route-again block of
+  `flow/scripts/eco_buffer.tcl` (DRT-1231 retry, antenna rounds, fill), as `duplicates` lists;
+  both files ran in R12 as they are.
 - A configuration write whose acknowledge reaches the register block in the same `pclk` cycle
   as a core reset completes with PSLVERR and still takes effect (found by a simulation sweep of the
   reset's offset, 38 and 39 ns into a `SEED` write). The interface states it. AMBA APB allows a
