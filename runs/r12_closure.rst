@@ -152,3 +152,45 @@ The latest sink is ``u_lookup.u_result.positions[31]`` (583.7 ps), the earliest
 requirements' targets; the check fails on the trunk to the west partitions (1.0 ps over its 290),
 skew inside a partition (the partition's tree, unchanged) and the top's sinks against the
 partitions' mean. Every partition budget holds (at least 78.3 ps left inside the partitions).
+
+Top sign-off and own checks
+---------------------------
+
+``make -j4 -o signoff-part signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS_TOP=14``, from 15:11, after
+the top's ECO stage (the make was restarted at that stage's end to give the top's run 14 jobs;
+the partition's run above had ended). The top's run (``signoff run signoff/sce_top.toml -j 14
+--record``, about 80 min, its drc check 4,718 s)::
+
+    PASS  slack        36 of 36 items passed, 597 s
+    PASS  clocks       16 of 16 items passed, 1580 s
+    PASS  ir           2 of 2 items passed, 1825 s
+    PASS  lvs          7 of 7 items passed, 2345 s
+    PASS  drc          3 of 3 items passed, 4718 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS sce_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+======================================  ==================  ==================
+figure (top sign-off)                   R11                 R12
+======================================  ==================  ==================
+``func`` setup at SS, TT, FF            +1.0, +168.6,       +19.2, +173.9,
+                                        +222.6 ps           +235.6 ps
+``func`` hold at SS, TT, FF             +35.3, +19.6,       +21.3, +12.2,
+                                        +5.1 ps             +4.3 ps
+``shift`` setup at SS                   +512.3 ps           +512.3 ps
+port-register skew at SS                43.6 ps             42.5 ps
+static IR drop (VDD, VSS)               1.05%, 1.227%       1.049%, 1.227%
+power                                   219.2 mW            219.1 mW
+cells (placed)                          64,663              64,757
+======================================  ==================  ==================
+
+R11's setup figures at TT and FF are its run's ``setup_slack_func_TT_ns`` and
+``setup_slack_func_FF_ns``. ``make ir-sum``::
+
+    VDD: 0.474% + 1.227% = 1.701% (11.91 mV), within 3%
+    VSS: 0.474% + 1.227% = 1.701% (11.91 mV), within 3%
+
+``make targets-part``, ``make targets-top`` (SLVT 2.7% of 64,757 cells, utilization 56.5%),
+``make check-pin-tables``, scan shift at both levels (4 and 21 chains) and the four-state reset
+check at both levels pass. The make ends with exit 1, because ``make flat-timing`` exits 2
+(above); every other status is 0. ``runs/signoff.csv`` is written by both runs' ``--record``.

@@ -9,9 +9,9 @@ top (`sce_top`) with four placements of one hardened partition (`sce_part`).
 
 ![Routed top with its four partitions (closure run R12)](doc/layout.png)
 
-**Status: in closure run R12 flat timing meets the insertion (583.7 ps against 595) and skew
-(84.0 ps against 100) targets again, and fails on three of its own clock figures; the partition
-signs off (`SIGNOFF PASS`), and the top's sign-off run is not finished at this commit. R12 is not
+**Status: both levels sign off in closure run R12 (`SIGNOFF PASS`), and flat timing meets the
+insertion (583.7 ps against 595) and skew (84.0 ps against 100) targets again, but `make
+flat-timing` fails on three of its own clock figures, so `make signoff` ends with exit 1. R12 is not
 one clean `make signoff`: it continues R11's build (below), so the requirements' sign-off, one `make signoff` from a clean checkout with `SIGNOFF PASS` at every level
 and every own check passing, has not been run, and no `signoff run --release` was made.** Release
 1.1 is commit `f3f17fe`, recorded by closure run R8 (`runs/r8_closure.rst`), with the partition
@@ -41,12 +41,16 @@ by the mode's core period and hold pads on the top's paths from the partitions' 
 **The partition is signed off in R12**: `SIGNOFF PASS sce_part: 28 passed` (not applicable:
 frozen, antenna, rebuilt, levels, faults, record), on R11's databases, with R11's figures: setup
 +14.4 ps at SS, hold +2.4 ps at FF, no pin over a slew or capacitance limit, static IR drop 0.474%
-with the specified SRAM powers, power 45.3 mW. The top's sign-off run of R12 had passed lock,
-size, placement, structure, crossings, grid, bench, equiv, design, coverage, parasitics,
-electrical, slack and corners when this commit was made; the rest (among them drc, clocks, ir,
-levels and goals) had not ended. Its timing reports read `func` setup +19.2, +173.9 and +235.6 ps
+with the specified SRAM powers, power 45.3 mW. **The top is signed off in R12**: `SIGNOFF PASS
+sce_top: 29 passed` (not applicable: frozen, antenna, rebuilt, faults, record), with `levels` and
+the goals, the die aspect among them (1.495), passing. Its timing reports read `func` setup +19.2, +173.9 and +235.6 ps
 and hold +21.3, +12.2 and +4.3 ps at SS, TT and FF, and `shift` setup +512.3 ps at SS (R11's top:
-setup +1.0 ps at SS, where this file gave the port item's +138.1 ps as the setup figure).
+setup +1.0 ps at SS; the README of R11 gave the port item's +138.1 ps as that figure). No pin
+is over a slew limit, port-register skew is 42.5 ps against 55.6, and the static IR drop, fed at
+the bumps with the specified SRAM powers, is 1.049% (VDD) and 1.227% (VSS) against 2.25%, worst
+over `u_part3`, as in R11. Summed over both levels the drop is 1.701% per rail (0.474% + 1.227%)
+against 3% (`make ir-sum`). The targets of both levels, the pin tables, scan shift at both levels
+and the four-state reset check pass; `runs/signoff.csv` is written by both runs' `--record`.
 
 Flat timing of R12 (`make flat-timing`) reads insertion 583.7 ps against 595 (R11: 613.3) and
 skew across both levels 84.0 ps against 100 (R11: 118.1), from `u_part1`'s earliest register
@@ -105,19 +109,19 @@ before the changes above. R8 is release 1.1 (`runs/r8_closure.rst`).
 | top sinks against the partitions' mean | 0 to 30 ps under | -24.2 to +59.4 ps (not met); R11: -22.8 to +90.3 ps | R12, `make flat-timing` |
 | SRAM clock pins after their registers' mean | 0 to +30 ps | +7.2 to +35.9 ps (not met; printed, not judged by the check) | R12, `make flat-timing` |
 | partition budget (461 ps inside) at all four placements | met | met | R12, `make flat-timing` |
-| port-register skew at the top | <= 55.6 ps (5%) | 43.6 ps at SS | R11 sign-off (clocks) |
+| port-register skew at the top | <= 55.6 ps (5%) | 42.5 ps at SS (R11: 43.6 ps) | R12 sign-off (clocks) |
 | utilization at RTL freeze | 53%, 52% | 53.1% (P4), 52.2% (T3) | `make targets-part`, `make targets-top` |
-| SLVT share per level | <= 28% | 2.3% of 83,802 cells (partition), 2.7% of 64,663 (top): the clock trees | R11, `make targets-part`, `make targets-top` |
-| utilization on the final database (figure) | -- | 55.3% (partition), 56.5% (top) | R11 |
-| scan shift through every chain | all pass | 4 of 4 (partition), 21 of 21 (top with four partitions) | R11, `make scan-shift-part`, `make scan-shift-top` |
+| SLVT share per level | <= 28% | 2.3% of 83,802 cells (partition), 2.7% of 64,757 (top): the clock trees | R12, `make targets-part`, `make targets-top` |
+| utilization on the final database (figure) | -- | 55.3% (partition), 56.5% (top) | R12, `make targets-part`, `make targets-top` |
+| scan shift through every chain | all pass | 4 of 4 (partition), 21 of 21 (top with four partitions) | R12, `make scan-shift-part`, `make scan-shift-top` |
 | throughput, scaled to 8 lanes | >= 900 anchors per 1,000 cycles | 958 (479 at 4 lanes); 972 at 1.36 anchors per index access (run `sparse`). The scaling rests on the 8-lane partition scoring one anchor every 4 cycles inside a read, which `make bench-part-8-lanes` shows (4.00) | top bench `workload`, `sparse` |
-| static IR drop per rail, summed over both levels | <= 3% | 1.701% per rail (0.474% + 1.227%) | R11 sign-off, `make ir-sum` |
-| static IR drop, partition alone | <= 0.75% | 0.474%, with the specified SRAM powers (power 45.3 mW, SRAMs 26.2 mW) | R11 sign-off |
-| static IR drop, top alone | <= 2.25% | 1.05% (VDD), 1.227% (VSS), fed at the bumps with the specified SRAM powers (R10 on its single-strap mesh: 3.395% and 3.709%) | R11 sign-off |
-| slew and capacitance | none over | none over at any corner at either level | R11 sign-off |
-| die outline | 222.048 x 167.400 and 531.360 x 355.320 um at RTL freeze, area within 1% | as at RTL freeze; areas 37,171 and 188,803 um2; top aspect 1.495 | R11, sign-off goals, `make targets-top` |
-| logic cells | 77,000 and 47,000 in the size check | 77,902 and 47,889 at synthesis (`synth_cells` in `runs/signoff.csv`) | R11 sign-off (size) |
-| front sign-off (lock, design, bench, coverage, mutants) | PASS | PASS at both levels | R11 sign-off |
+| static IR drop per rail, summed over both levels | <= 3% | 1.701% per rail (0.474% + 1.227%) | R12 sign-off, `make ir-sum` |
+| static IR drop, partition alone | <= 0.75% | 0.474%, with the specified SRAM powers (power 45.3 mW, SRAMs 26.2 mW) | R12 sign-off |
+| static IR drop, top alone | <= 2.25% | 1.049% (VDD), 1.227% (VSS), fed at the bumps with the specified SRAM powers (power 219.1 mW) | R12 sign-off |
+| slew and capacitance | none over | none over at any corner at either level | R12 sign-off |
+| die outline | 222.048 x 167.400 and 531.360 x 355.320 um at RTL freeze, area within 1% | as at RTL freeze; areas 37,171 and 188,803 um2; top aspect 1.495 | R12 sign-off goals, `make targets-top` |
+| logic cells | 77,000 and 47,000 in the size check | 77,902 and 47,889 at synthesis (`synth_cells` in `runs/signoff.csv`) | R12 sign-off (size) |
+| front sign-off (lock, design, bench, coverage, mutants) | PASS | PASS at both levels | R12 sign-off |
 | CI (`bash .ci/run`) from a fresh clone | passes | passed in 2,112 s at the landing of commit `ac5b463`; not run since | CI |
 
 ## Layout of the repository
