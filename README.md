@@ -11,9 +11,11 @@ top (`sce_top`) with four placements of one hardened partition (`sce_part`).
 
 **Status: both levels sign off in closure run R12 (`SIGNOFF PASS`), and flat timing meets the
 insertion (583.7 ps against 595) and skew (84.0 ps against 100) targets again, but `make
-flat-timing` fails on three of its own clock figures, so `make signoff` ends with exit 1. R12 is not
-one clean `make signoff`: it continues R11's build (below), so the requirements' sign-off, one `make signoff` from a clean checkout with `SIGNOFF PASS` at every level
-and every own check passing, has not been run, and no `signoff run --release` was made.** Release
+flat-timing` fails on three of its own clock figures, so `make signoff` ends with exit 1. R12 is
+not one clean `make signoff`: it continues R11's build (below). The requirements' sign-off, one
+`make signoff` from a clean checkout with `SIGNOFF PASS` at every level and every own check
+passing, therefore does not hold: it has not been run, flat timing would fail it, and no `signoff
+run --release` was made.** Release
 1.1 is commit `f3f17fe`, recorded by closure run R8 (`runs/r8_closure.rst`), with the partition
 signed off and the top open; release 1.0 is commit `51928be` (run R2). The RTL has five changes
 after release 1.1 (listed below the status), so neither release is of this RTL.
